@@ -1,0 +1,45 @@
+# Triglav-BFD sign-off configuration
+
+include = ["signoff/triglav_bfd.limits.toml", "signoff/triglav_bfd-$power.limits.toml"]
+name = "triglav_bfd-$power"
+design = "design.json"
+
+# Scan clocks are one related group from the test controller
+related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
+
+[vars]
+power = "func"
+
+[files]
+synth = "build/flow/results/asap7/triglav_bfd/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/triglav_bfd/base/6_final.odb"
+gds = "build/flow/results/asap7/triglav_bfd/base/6_final.gds"
+
+# Kit macro with the project's own behavioural model
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Scan added by the back end
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after floorplanning and global placement"
