@@ -423,7 +423,7 @@ three ``reg_clk`` cycles.
 REPORT_COUNT, BIST_RESULT and AVG_SNR are snapshots of core registers. The register port takes a
 new snapshot continuously, about every 10 ``reg_clk`` cycles, and a read returns the latest one,
 never a mix of two. REPORTS_DONE counts reports whose last beat has been sent, and both counts
-wrap at 65,536. AVG_SNR is that of the last report received intact. FAIL_MAP bit i is set when
+wrap at 65,536. AVG_SNR is that of the last report received intact, with zero for streams above its Nc. A dropped report leaves it unchanged. FAIL_MAP bit i is set when
 macro i failed the BIST: bits 0 to 3 are the report buffer's macros 0 to 3, bits 4 to 9 the
 matrix store's macros 0 to 5. DONE is set at the end of a BIST run and FAIL when any FAIL_MAP
 bit is set. A BIST start clears all three.
