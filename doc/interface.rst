@@ -535,7 +535,8 @@ Test mode
 ---------
 
 With ``test_mode`` high, each of the four core clock trees takes its scan clock, the register
-clock tree takes ``scan_clk0``, and every clock gate is held open. ``scan_enable`` high shifts
+clock tree takes ``scan_clk0``, and every clock gate of the logic is held open. The macros' own
+gates are not forced open, and they stay closed while ``scan_enable`` is high. ``scan_enable`` high shifts
 the 16 chains and stops the macros' clocks. The chains, their lengths and phases, and the
 timing that the test controller must give the four scan clocks are listed in the chain and
 stagger description that the flow writes from the final netlist. After test mode, both resets

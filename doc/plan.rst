@@ -320,3 +320,435 @@ Ingest to report buffer
    * - ``fill_done``, ``fill_drop``
      - ingest
      - one-cycle pulse at ``rpt_last``: the bank is full, or it is freed
+
+Throughput
+----------
+
+Decoding work is counted in column steps, one Givens or diagonal step applied to one column. Each
+lane issues one column step per cycle, and the scheduler admits a group once per lane time, which
+is the group's column steps divided by ``LANES``. Each lane holds six group slots and serves them
+in turn, so a slot has a turn every 6 cycles. A slot steps the columns of its group in turn, and a
+group stays in its slot for one turn per column step.
+
+==  ============  ====================================  ================  ==================
+Nc  Column steps  Lane time at ``LANES`` = 1, 2, 3      Cycles in a slot  Dequantizer lookups
+==  ============  ====================================  ================  ==================
+1   4             4, 2, 1.3                             24                6
+2   14            14, 7, 4.7                            84                10
+3   27            27, 13.5, 9                           162               12
+4   36            36, 18, 12                            216               12
+==  ============  ====================================  ================  ==================
+
+For a 4x4 report at Ng = 4 with ``LANES`` = 2 the units need the following per group. You can
+read the group interval of any format as the slowest of them.
+
+===============  ================  =============================================================
+Unit             Cycles per group  Basis
+===============  ================  =============================================================
+Ingest           0.9               449 beats carry 512 groups
+Dequantizer      12                12 lookups, with the next group's two word reads overlapped
+Rotation lanes   18                36 column steps over two lanes
+Phase alignment  12                its loop, given under Recurrences
+Matrix stream    6                 four tones at two tones every three cycles
+===============  ================  =============================================================
+
+The lanes set the interval at 18 cycles, the target. At Ng = 16 a group covers 16 tones, which
+take 24 cycles on the matrix stream, so Ng = 16 reports are output-bound at 24 cycles per group
+whatever the buffering.
+
+The alignment takes the columns of a group on consecutive cycles, but column c of a group can
+enter only after column c of the group before has been written back. Its rate is one group per
+loop latency for any Nc. The loop must close within 18 cycles at ``LANES`` = 2 and is planned at
+12, so at Ng = 4 a report runs at 12 cycles per group for Nc = 1 and 2, and at the lanes' 13.5
+for Nc = 3.
+
+Retirement
+~~~~~~~~~~
+
+With 4x4 groups at ``LANES`` = 2 a lane receives a group every 36 cycles and keeps it for 216, so
+its six slots are all in use. The last step of each column writes its result, reduced to 12 bits,
+into the lane's retire buffer, which holds one group. A slot claims the retire buffer before its
+last step, in admission order, so that a younger group never holds it while an older group of the
+lane still has work. A slot that cannot claim it holds its last step. The retire path takes whole
+groups in admission order, one column per cycle, and starts a group only when the alignment has
+written back the same column of the group before.
+
+Changing Nc between reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change to a smaller Nc costs nothing. When a 4x1 report follows 4x4 reports, the lanes hold
+twelve 4x4 groups and a slot frees every 18 cycles. Each 4x1 group takes the next free slot and
+reaches its last step within 24 cycles. When the last 4x4 group retires, 216 cycles after its
+admission, eleven 4x1 groups are waiting, and they follow it into the alignment at the loop's
+rate.
+
+A change to a larger Nc can leave one gap. During a 4x1 report the lanes finish groups faster than
+the alignment takes them, so they fill up, with twelve groups held at their last step and two in
+the retire buffers. The first 4x4 group gets the next slot to free, and 13 waiting 4x1 groups are
+then ahead of it. With T the 4x1 group interval, the 4x4 group
+could enter the alignment 14 T cycles later, but it needs 216 cycles in its slot. The alignment
+therefore loses max(0, 216 - 14 T) cycles once, and 4x4 groups then follow every 18 cycles. A 4x3
+report keeps its lanes busy but not backed up, so at its switch only the twelve groups in the
+slots are ahead, and the loss is 216 - 12 x 13.5 cycles.
+
+=====================  =========================  ===================================================
+Sequence               Interval before (cycles)   Loss at the switch (cycles)
+=====================  =========================  ===================================================
+4x4, then any smaller  18                         none
+4x1 or 4x2, then 4x4   12                         48, about 0.5% of a 512-group report
+4x3, then 4x4          13.5                       54
+=====================  =========================  ===================================================
+
+A 4x1 report of fewer than 13 groups hides less of the 216 cycles.
+
+Throughput figure
+~~~~~~~~~~~~~~~~~
+
+``cycles_per_group`` is measured by the testbench's workload run (``test=workload``) at the matrix
+stream, with ``mtx_ready`` held high. Groups are numbered through the sequence of reports, leaving
+out the last group of each report, and the first beat of a group is the first beat of the first
+tone whose group it is, as the interface's Tone map section defines it. The figure is the number
+of cycles from the first beat of group 64 to the first beat of a group a whole number of
+6 x ``LANES`` groups later, divided by the number of groups between them. It must be at most 18
+for back-to-back 4x4 MU reports at Ng = 4 with ``LANES`` = 2.
+
+By group 64 the lanes and the matrix store are past their fill. The small offsets at which groups
+reach the output repeat every 6 x ``LANES`` groups and cancel over whole repeats. The last group of
+a report also carries the tones that run on to the end of its segment.
+
+Recurrences
+-----------
+
+Two loops feed a result back into a later cycle, so extra pipeline stages lengthen them instead of
+relieving them.
+
+Rotation loop
+~~~~~~~~~~~~~
+
+At Nc = 1 the next step of a column comes one turn, 6 cycles, after the step before, so a result
+must be written back within 6 cycles of its read. The loop has five stages, and the spare cycle
+can retime the read multiplexer or the write-back if placement spreads the lane.
+
+=====  =============  ==========================================================================
+Cycle  Stage          Work
+=====  =============  ==========================================================================
+1      Read           the slot's working column, one of 24 in the lane, and its sines and cosines
+2      Multiply 1     partial products of up to twelve 16 x 15 products, in carry-save form
+3      Multiply 2     the products, summed in pairs
+4      Add and round  ``rnd14`` with saturation
+5      Write back     the column into its slot
+6      Spare          kept for placement
+=====  =============  ==========================================================================
+
+Alignment loop
+~~~~~~~~~~~~~~
+
+Column c of a group is correlated with the aligned column c of the group before. The loop runs
+from that aligned column through the whole alignment to the write-back of the new aligned column,
+and it must close within the group interval, 18 cycles at ``LANES`` = 2 and 12 at ``LANES`` = 3.
+
+============================================================  ======
+Stage                                                         Cycles
+============================================================  ======
+Correlation products, as partial sums per row                 1
+Sum over the four rows                                        1
+CORDIC sign fold with iteration 0                             1
+CORDIC iterations 1 to 10, two per cycle                      5
+Iteration 11, rounding of theta and sine table lookup         1
+Quadrant fold to signed cosine and sine                       1
+Derotation products, as partial sums per row                  1
+Rounding to 12 bits and write-back of the aligned column      1
+Total                                                         12
+============================================================  ======
+
+At ``LANES`` = 2 the loop has six cycles to spare, and at ``LANES`` = 3 none. The correlation and
+derotation stages each hold a multiply-add in one cycle and are the first to check in synthesis.
+At ``LANES`` = 2 a stage that does not fit can be split while the loop stays within 18. If the loop
+cannot close, the fallback correlates each column with the unaligned column of the group before
+and accumulates the angle per column, which leaves only a 10-bit addition in the loop. It matches
+the defined alignment only up to rounding, so the Arithmetic section and the reference model would
+change first.
+
+Timing budgets
+--------------
+
+Budgets are worked at the SS corner (0.63 V, 100 C). The sign-off applies 5% early and late
+derates to cells and nets, and 10% to an instance that has only a typical view. Flops become SDFH
+cells at scan insertion, so the budgets use the SDFH figures from the kit's Liberty.
+
+=================================================  ==============================  ===============
+Cell (SS, LVT, 40 ps slews, 5.76 fF)               Clock to output                 Setup
+=================================================  ==============================  ===============
+``DFFHQNx1``                                       93 ps rising, 90 ps falling     11 ps
+``SDFHx1``                                         94 ps rising, 92 ps falling     25 ps on D
+``fakeram_256x128``, typical view only (estimate)  218 ps, 240 ps with 10% derate  50 ps each input
+=================================================  ==============================  ===============
+
+A stage between two flops of one clock has the following budget.
+
+====================================================================================  ==========
+Item                                                                                   ps
+====================================================================================  ==========
+Clock period                                                                           1041.6
+Setup uncertainty                                                                      -30
+Setup of the capturing ``SDFHx1``                                                      -25
+Clock derate, 5% each way on about 250 ps of tree not shared by launch and capture     -25
+Left for clock to output and logic, with the 5% data derate                            961.6
+The same before derate (divided by 1.05)                                               916
+Clock to output of the launching ``SDFHx1``                                            -94
+Logic and wire                                                                         about 820
+====================================================================================  ==========
+
+You should therefore plan a stage for about 900 ps of logic and flop overhead, which is about
+820 ps of logic and wire, and give a 16 x 15 multiply two stages. SLVT cells may be used on at
+most 25% of instances, and hold buffers must stay under 8% of the cell area.
+
+Macro paths
+~~~~~~~~~~~
+
+The macro's typical-only view says little about the SS corner, so read data is registered in the
+``sram_256x128`` wrapper beside the macro. After the derated 240 ps, the path to that register
+leaves about 700 ps of the stage as margin for the model (estimate). That register is why read
+data arrives two cycles after the read.
+
+The macro's inputs need 50 ps of setup, which leaves (1041.6 - 30 - 50 - 25) / 1.05 = 892 ps for
+the launching flop, the BIST multiplexer in the wrapper and the route. They also need 50 ps of
+hold at all corners, because the model has one view. A flop's clock to output at FF is about 30 to
+45 ps, short of the 58 ps that the hold and its 8 ps uncertainty ask. Each of the 1,380 macro
+inputs (138 on each macro) therefore gets one or two hold buffers, about 80 to 160 um2 or 1% of
+the cell area (estimate).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers. An input has the period
+less the outside delay, the uncertainty and its flop's setup, and an output has the period less
+the outside delay and the uncertainty. Both are divided by 1.05 for the derate.
+
+=============  ========================  =============  =================  ==========================
+Interface      Clock                     Outside delay  Input to its flop  Output from its clock edge
+=============  ========================  =============  =================  ==========================
+Report stream  ``core_clk``              470 ps         492 ps             516 ps
+Matrix stream  ``core_clk``              520 ps         444 ps             468 ps
+Register port  ``reg_clk``               1.6 ns         2,148 ps           2,171 ps
+Scan pins      scan clock of the chain   2.2 ns         2,500 ps           2,524 ps
+=============  ========================  =============  =================  ==========================
+
+After a clock to output of 94 ps, a report stream output keeps about 420 ps and a matrix stream
+output about 375 ps for its route, so both streams are registered in flops under their pins.
+``mtx_ready`` must reach the load enables of the 289 matrix output flops within 444 ps, so it
+drives a buffer tree and no other logic. The register port and the scan pins have room to cross
+the block. In shift and capture the other ports are held to 2.2 ns against ``scan_clk0``.
+
+Clocks, resets and modes
+------------------------
+
+The constraints define six clocks and no others.
+
+===============================  =================  ===========================  ===============
+Clock                            Period             Uncertainty, setup and hold  Modes
+===============================  =================  ===========================  ===============
+``core_clk``                     1.0416 ns          30 ps, 8 ps                  func, bist
+``reg_clk``                      4.0 ns             120 ps, 8 ps                 func, bist
+``scan_clk0`` to ``scan_clk3``   5.0 ns             150 ps, 8 ps                 shift, capture
+===============================  =================  ===========================  ===============
+
+``core_clk`` and ``reg_clk`` are asynchronous to each other, and the four scan clocks are one
+related group. In test mode each of the four phase trees of ``core_clk`` takes its scan clock
+through a ``clock_mux`` at its root, selected by ``test_mode``. The ``reg_clk`` tree takes
+``scan_clk0`` through a fifth ``clock_mux``, because the register port sits in the west stripe. In
+functional mode the four phase trees are branches of one ``core_clk`` tree and are balanced as one.
+
+=======  ===========================  =====================================  ==================================================
+Mode     Constraints                  Case analysis                          Clocks
+=======  ===========================  =====================================  ==================================================
+func     ``constraints/func.sdc``     ``test_mode`` 0, ``scan_enable`` 0     ``core_clk``, ``reg_clk``
+bist     ``constraints/bist.sdc``     as func, BIST select register at 1     ``core_clk``, ``reg_clk``
+shift    ``constraints/shift.sdc``    ``test_mode`` 1, ``scan_enable`` 1     scan clocks rising at 0, 625, 1250 and 1875 ps
+capture  ``constraints/capture.sdc``  ``test_mode`` 1, ``scan_enable`` 0     scan clocks rising at 0, one pulsed in each cycle
+=======  ===========================  =====================================  ==================================================
+
+Paths between ``core_clk`` and ``reg_clk`` pass only through the handshakes and the two-flop
+synchronizers. They are bounded by a maximum delay of one ``core_clk`` period, counted without
+clock latency, and have no hold check. A handshake's data is stable before its request changes,
+and the request takes more than a cycle of the receiving clock to pass its synchronizer, so that
+bound keeps multi-bit values whole.
+
+Clock gates
+~~~~~~~~~~~
+
+A ``clock_gate`` gates each working-matrix slot, each group of pipeline stages, the interpolator
+registers and the BIST. Its enable is ORed with the domain's synchronized reset, so that a
+synchronous reset reaches flops behind a closed gate, and its test enable is ``test_mode``, which
+holds it open in shift and capture. The macro gates in ``sram_256x128`` are the exception. Their
+test enable is tied low and their enable is the access, forced low while ``scan_enable`` is 1, so
+the macros draw no clock current and see no cross-phase timing in shift. They take no reset,
+because the macro needs none and a clock edge without ``ce_in`` corrupts the model's output.
+
+Resets
+~~~~~~
+
+Each reset pin is synchronized in its domain's clock by ``reset_sync``, three flops with synchronous
+assertion, since the kit's scan flops have no asynchronous reset. Other flops have a synchronous
+reset or none. The minimum reset length is set by the register port reset, which must also bring
+the START and BIST handshakes through the core to idle. The table takes 4.0 ns for ``reg_clk``,
+1.04 ns for ``core_clk``, and three cycles for a synchronizer to pass a change.
+
+=============================================================================  =================  =====
+Register port reset                                                            Cycles             ns
+=============================================================================  =================  =====
+Catching the pin's edge, two synchronizer flops and the reset pipeline flop    4 of ``reg_clk``   16.0
+Clock-gate latch and the edge that resets the gated flops                      1 of ``reg_clk``   4.0
+Request low through the core's synchronizer                                    3 of ``core_clk``  3.1
+Core drops its acknowledge                                                     1 of ``core_clk``  1.0
+Acknowledge low through the register side's synchronizer                       3 of ``reg_clk``   12.0
+Total                                                                                             36.1
+=============================================================================  =================  =====
+
+A core reset needs five ``core_clk`` cycles in the core, three ``reg_clk`` cycles for the
+register port to see CORE_RESET, one to cancel its request, and three ``core_clk`` cycles for the
+request to fall at the core, 24.3 ns in all. The 40 ns minimum covers the longer case with one
+``reg_clk`` cycle to spare.
+
+Shift and repair constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SDFH cells keep an unconditional check from CLK to D, and its ICG cells one from CLK to
+ENA. Case analysis does not remove them, so in shift a functional path from one stripe to the next
+would be timed against 625 ps and fail. The shift constraints therefore disable the CLK to D
+checks of the scan flops, because ``scan_enable`` at 1 selects SI, and the CLK to ENA checks of the
+clock gates, because ``test_mode`` at 1 holds them open. Each exception carries its reason, and
+the chains and the scan ports stay timed.
+
+The flow repairs against one merged SDC, with all six clocks, ``test_mode`` and ``scan_enable``
+left free, and the functional and scan clocks physically exclusive. Hold is then repaired for all
+four modes in one pass. Sign-off reads the four mode constraints.
+
+Scan
+----
+
+Scan flops are swapped in after floorplanning and stitched by location after global placement.
+Sorted by x, they are cut into four vertical stripes of equal count, each with four chains.
+
+==============================  ====================================================================
+Item                            Value
+==============================  ====================================================================
+Chains                          16, of equal length within one flop, four in each stripe
+Stripes                         4, of equal flop count, phase 0 in the west and phase 3 in the east
+Shift edges in the 5 ns period  ``scan_clk0`` to ``scan_clk3`` rising at 0, 625, 1250 and 1875 ps
+Scan flops on one phase         at most 26%
+Chain lengths                   within 2% of each other
+Flops per chain                 about 1,500 of about 24,000 (estimate)
+==============================  ====================================================================
+
+The four rising edges are 625 ps apart and spread over half the period, so each edge switches a
+quarter of the scan flops and the tester's supply current stays within its limit. A clock gate
+whose flops fall in two stripes is cloned before clock tree synthesis, one copy per stripe with
+the same enable on that stripe's tree, so that each flop is clocked by the phase of its chain. The
+SDFH cells have only a QN output, so each flop in a chain inverts the bit it passes on. You find
+the length, phase and inversion of each chain in the chain and stagger description that the flow
+writes.
+
+Capture
+~~~~~~~
+
+The test controller must pulse only one scan clock in each capture cycle and hold the other three
+low. Capture in phase on four separate pins would rely on the SoC delivering the four edges within
+the 8 ps hold uncertainty, and would clock all scan flops at once. The capture constraints still
+time the four clocks rising together at 0, and add 50 ps of hold uncertainty between different
+scan clocks, 58 ps in all.
+
+Floorplan
+---------
+
+The core is a rectangle of about 3:2, long side north, sized for 53% utilization (cells, taps and
+macros over the core area). The cell area is estimated as follows.
+
+=======================================  =================================================================  ===============
+Part                                     Basis (estimate)                                                    um2
+=======================================  =================================================================  ===============
+Rotation lanes                           13,400 bits, of which 6,144 working matrix, 4,320 slot angles       4,880
+Phase alignment                          3,000 bits, with the column held through the loop                   1,090
+Interpolator                             2,300 bits, two groups and the output pair                          840
+Report buffer and matrix store           2,700 bits, read registers of ten macros, two captured formats      980
+Register port                            1,050 bits, format, held copy and snapshots                         380
+Dequantizer, scheduler, ingest and BIST  1,400 bits                                                          510
+Multipliers                              24 of 16 x 15 at 70 um2, 32 of 12 x 12 and 15 x 12 at 45 um2        3,120
+Read multiplexers                        24 columns of 128 bits in each lane, slot angles, groups            1,200
+Other logic                              adders, CORDIC, two sine tables, interpolation, control             2,500
+Cells                                    23,850 flops as ``SDFHx1`` (0.3645 um2) and the logic above         15,500
+Cells with repair and tree               plus 8 to 24%                                                       16,740 to 19,220
+=======================================  =================================================================  ===============
+
+With 14,045 um2 of macros and about 300 um2 of taps, 53% utilization asks for 58,700 to
+63,300 um2, a 3:2 core of 297 x 198 to 308 x 206 um. The first floorplan is therefore near
+300 x 200 um, and the same estimate gives about 75,000 placed instances. The outline is fixed
+from the cell area of the first synthesis.
+
+Macro row
+~~~~~~~~~
+
+The ten macros stand upright in one row, flush with the south core edge, in R0 and MY only,
+because their pins are on M4 along one long edge. They are paired face to face, MY on the west and
+R0 on the east of each pair, so each pair shares an 18 um pin channel. The report buffer's four
+macros are in the west and the matrix store's six in the east. The row is
+10 x 16.72 + 5 x 18 = 257 um wide and 84 um tall. Each channel carries 2 x 267 = 534 macro pins
+north on M3, M5 and M7, which together give 64 tracks per um. The pins need about 8.3 um of
+tracks, so an 18 um channel is under half used before its power straps.
+
+The logic regions follow the data flow from the report pins through the macros and back to the
+matrix pins. Ingest sits in the north-west under the report stream pins, the dequantizer and the
+scheduler above the report buffer, the lanes in the centre, the alignment above the west end of
+the matrix store, and the interpolator with the matrix output flops in the north-east under the
+matrix stream pins. The register port, the BIST control and the test logic sit along the west
+edge, and the wrapper logic of each macro in its channel. Soft placement blockages cover the north
+mouth of each channel, where the 384-bit read and the macro pins meet the logic above, so that
+only repair buffers go there.
+
+The north edge carries the 421 pins of both streams in the modem fabric channel's order, from west
+to east ``rpt_valid``, ``rpt_ready``, ``rpt_last``, ``rpt_data[0]`` to ``[127]``, then
+``mtx_valid``, ``mtx_ready``, ``mtx_last``, ``mtx_beat``, ``mtx_index``, ``mtx_snr`` and
+``mtx_data[0]`` to ``[255]``. The west edge carries the other 116 pins, which are the clock and
+reset pins, the register port and the test pins. Signals route on M1 to M7, and M8 and M9 carry
+only power.
+
+Power and IR drop
+-----------------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps over the logic, and an M8 and
+M9 mesh under the bumps. M5 straps also cross every macro to reach its M4 supply pins, and sparse
+M7 straps join M6 to M8. VDD and VSS bumps each lie on a 50 um pitch over the whole block, offset
+25 um from each other, which gives about 24 bumps per rail over a 300 x 200 um core. Sign-off
+feeds each rail where its 16 um square pads land on its M9 straps.
+
+Static IR drop is judged at the typical corner's 0.7 V in two runs. The functional run allows 2.4%
+at the sustained workload, which is the 3% limit at 1.25 times that power, since the drop is linear
+in current.
+
+=====  =================  =====  ============
+Run    Workload           Limit  Drop allowed
+=====  =================  =====  ============
+func   ``test=workload``  2.4%   16.8 mV
+shift  ``test=shift``     3.0%   21.0 mV
+=====  =================  =====  ============
+
+Each macro is counted at 5 mW at one access per cycle. Its Liberty clock energy is 1.345 pJ on
+each clock edge, about 2.6 mW at 960 MHz (typical-only model), and 2.5 mW is added to each macro.
+The workload's power is estimated as follows.
+
+================================================================================  ============
+Part                                                                               mW (estimate)
+================================================================================  ============
+Ten macros, 2.5 mW added to each                                                   25.0
+Macro clock energy at about 0.5 accesses per cycle over the ten                    1.3
+Macro leakage, 0.13 mW each                                                        1.3
+Flop clock pins, about 6,000 flops clocked in an average cycle at about 1 fJ       5.8
+Clock tree and gates                                                               5
+Data in flops and logic, mostly the lane multipliers                               20
+Total                                                                              about 58
+================================================================================  ============
+
+Over a 300 x 200 um core that is about 1.0 W/mm2, or 1.2 W/mm2 and about 4 mA per bump at 1.25
+times the power. The macro row is the densest part, near 1.3 W/mm2 over 257 x 84 um. In shift the
+logic's clock gates are open, but the clocks run at 200 MHz and the macros are stopped, so the
+shift power is estimated near 15 mW.

@@ -1,0 +1,147 @@
+Triglav-BFD design review
+=========================
+
+The plan was reviewed before design work by reading it against the requirements, working concrete
+cases through it and recomputing its budgets. A second reading of the plan added cases 15 to 19.
+Each row gives the failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=workload`` and so on), and
+sign-off items by their check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With two lanes and back-to-back 4x4 reports, two lanes finish columns in the same cycle,
+       and groups reach the alignment 13 cycles apart, inside its 18-cycle loop.
+     - serious
+     - A one-group retire buffer per lane, and a retire path that releases whole groups in
+       admission order, one column per cycle, each only after the alignment has written back
+       the same column of the group before.
+     - ``test=workload`` and ``test=formats``, every beat against the model; the alignment
+       interlock assertion in the RTL.
+   * - 2
+     - A 4x4 report followed by a 4x1 report sends about ten finished 4x1 groups into the alignment on
+       consecutive cycles, each aligned against a stale column.
+     - serious
+     - The interlock of case 1.
+     - ``test=mixed``
+   * - 3
+     - The kit's scan flop D checks and clock-gate enable checks stay timed in shift, so a path
+       between two stripes gets 625 ps and fails by about 0.45 ns.
+     - serious
+     - The shift constraints disable those check arcs, each with its reason. The flow repairs
+       against one merged SDC with ``test_mode`` and ``scan_enable`` free.
+     - Sign-off slack in shift and capture at both corners; the scan shift simulation.
+   * - 4
+     - With ``mtx_ready`` low and ``mtx_valid`` high, a core reset alone leaves the output flops
+       behind a closed gate, so the stale beat is taken after the reset.
+     - serious
+     - Every clock gate's enable is ORed with its domain's synchronized reset inside the
+       ``clock_gate`` wrapper, and the minimum reset length counts the gate.
+     - ``test=resets``
+   * - 5
+     - A stripe cut at equal flop counts splits a 512-flop slot on one clock gate, so some flops
+       are clocked by the wrong phase for their chain.
+     - serious
+     - A clock gate whose flops fall in two stripes is cloned, one copy per stripe, before
+       clock tree synthesis.
+     - The floorplan and scan check (phase of every scan flop, share of each phase); the scan
+       shift simulation.
+   * - 6
+     - Each macro counted at 7.6 mW and fed at one point per bump gives about 2.7% of drop
+       against 2.4%.
+     - serious
+     - Each macro is counted at 5 mW in total, each bump is fed where its pad lands on the M9
+       straps, and M7 straps join M6 to M8.
+     - Sign-off ir in the ``func`` variant.
+   * - 7
+     - Throughput measured at the matrix-store writes cannot be seen from the ports, and reads
+       slightly over 18 for a block that runs at exactly 18.
+     - serious
+     - ``cycles_per_group`` is measured at the matrix stream from group 64 over a whole number
+       of 6 x ``LANES`` groups, leaving out the last group of each report.
+     - ``test=workload`` and its goal.
+   * - 8
+     - Evenly spaced groups do not match the standard's tone sets: tone -3 gets the wrong
+       weight, tone +3 is never output, and the output runs past the band edge.
+     - moderate
+     - The format carries a tone map in segments, and ``mtx_index`` is the tone index.
+     - ``test=formats`` with 20, 80 and 160 MHz tone maps.
+   * - 9
+     - One table read per cycle gives 24 cycles per group for 24 sine and cosine values.
+     - moderate
+     - One lookup returns both.
+     - ``test=workload`` (``cycles_per_group``).
+   * - 10
+     - A BIST start while a report decodes overwrites the macros; a core reset after a failed
+       BIST clears done and fail on one edge; a register reset during START tears the format.
+     - moderate
+     - BIST start is refused unless the block is empty, BIST select is a core register,
+       multi-bit status crosses as a snapshot, and the held format copy has no reset.
+     - ``test=registers``, ``test=resets`` and ``test=bist``.
+   * - 11
+     - A one-beat report leaves its last beat at the port, and every later report is shifted by
+       128 bits.
+     - moderate
+     - Ingest closes at ``rpt_last``, drops a report of the wrong length and discards beats up to
+       ``rpt_last``.
+     - ``test=errors``
+   * - 12
+     - A 4x1 report followed by a 4x4 report loses about 190 cycles at the switch, never won
+       back at one admission per 18 cycles.
+     - moderate
+     - Admission is paced by lane time, so smaller formats run ahead. The switch cost is derived
+       in the plan.
+     - ``test=mixed``
+   * - 13
+     - The cell area estimate left out adders, CORDIC, tables, control, BIST, tree and repair.
+     - moderate
+     - The outline follows the first synthesis.
+     - The first synthesis and placement records in ``runs/``.
+   * - 14
+     - Ng = 16 reports write the matrix store at about 23 cycles per group.
+     - not a fault
+     - Two tones every three cycles bound Ng = 16 at 24 cycles per group, whatever the
+       buffering.
+     - ``test=formats`` (Ng = 16 reports with ``mtx_ready`` high).
+   * - 15
+     - A 4x1 report behind a 4x4 report: a finished 4x1 group takes a lane's retire buffer while
+       an older 4x4 group in the same lane still works, and the in-order retire path hangs.
+     - serious
+     - Retire buffers are taken in admission order (the plan, section Throughput, Retirement).
+     - ``test=mixed``, every ordered pair of Nc values.
+   * - 16
+     - Four segments cannot describe a 320 MHz tone map at Ng = 16, which has eight runs of
+       feedback tones.
+     - serious
+     - The format has eight segments.
+     - ``test=formats`` with a 320 MHz map.
+   * - 17
+     - In-phase capture relies on four external clocks arriving within the 8 ps hold uncertainty
+       of each other, and clocks every scan flop at once.
+     - serious
+     - The test controller pulses one scan clock in each capture cycle, and the capture
+       constraints add 50 ps of hold uncertainty between different scan clocks (the plan,
+       section Scan, Capture).
+     - The chain and stagger description; sign-off hold in capture mode.
+   * - 18
+     - With ``mtx_ready`` held low for a whole report, the next report's groups overwrite ring
+       slots that have not been output.
+     - serious
+     - A ring slot is reserved before a group leaves its retire buffer, counting the groups in
+       the alignment.
+     - ``test=ring``
+   * - 19
+     - A core reset of minimum length during a START handshake lets the core take the old
+       request again after the reset.
+     - serious
+     - The minimum reset length covers a full handshake round trip, the register port cancels
+       a request when it sees the core in reset, and the core's receiver must see the request
+       low before it takes a new one.
+     - ``test=resets``
