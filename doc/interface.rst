@@ -508,8 +508,10 @@ Both resets are asynchronous active-low inputs. Each is synchronized in its own 
 each clears its own domain alone. Each must be held low for at least 40 ns. That covers the
 two-flop synchronizer, the reset pipeline and the clock-gate latch of its own domain, and one
 full handshake round trip through the other domain's synchronizers, so that both handshakes
-between the domains are idle when the reset ends. The logic leaves reset within four cycles of
-its own clock after the pin rises, and no port accepts a transfer before then.
+between the domains are idle when the reset ends. The logic enters reset within four cycles of
+its own clock after the pin falls, and leaves it within four cycles after the pin rises. Every
+statement below about outputs in reset holds from the fourth edge after the pin falls, and no
+port accepts a transfer before the fourth edge after the pin rises.
 
 Core reset
 ~~~~~~~~~~
