@@ -43,3 +43,20 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplanning and global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pins, each into the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.u_start_sender.req", "u_register_port.u_bist_sender.req", "u_register_port.snapshot_req_q", "u_register_port.u_start_receiver.ack", "u_register_port.u_bist_receiver.ack", "u_register_port.u_snapshot_receiver.ack", "u_register_port.core_status_q", "u_register_port.event_toggle_q", "u_core_reset_sync.reset"]
+reason = "handshake requests and acknowledges, status levels, event toggles and the synchronized core reset, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.start_format", "u_register_port.snapshot_q"]
+reason = "the START format and the status snapshot, held across their four-phase handshakes"
