@@ -25,26 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0416, "target_ns": 1.0416},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0416,
+      "target_ns": 1.0416
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "triglav_bfd_tb",
-    "files": ["tb/triglav_bfd_tb.sv"],
+    "files": [
+      "tb/triglav_bfd_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=shift"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=shift",
+      "+test=formats",
+      "+test=mixed",
+      "+test=errors",
+      "+test=ring",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +case=formats",
+      "+test=registers",
+      "+test=resets +seed=3",
+      "+test=bist",
+      "+test=bist +fakeram_fault"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/__init__.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_group", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_group",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

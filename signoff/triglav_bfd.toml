@@ -60,3 +60,20 @@ reason = "handshake requests and acknowledges, status levels, event toggles and 
 scheme = "qualified"
 from = ["u_register_port.start_format", "u_register_port.snapshot_q"]
 reason = "the START format and the status snapshot, held across their four-phase handshakes"
+
+# Memory faults that the BIST must find
+[[fault]]
+patch = "tests/faults/sram_stuck_at.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_transition.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_address_decoder.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_coupling.patch"
+fails = "bench"
