@@ -1,6 +1,6 @@
 # Triglav-BFD sign-off configuration
 
-include = ["signoff/triglav_bfd.limits.toml", "signoff/triglav_bfd-$power.limits.toml"]
+include = ["signoff/triglav_bfd.limits.toml", "signoff/triglav_bfd-$power.limits.toml", "signoff/triglav_bfd-sources.toml"]
 name = "triglav_bfd-$power"
 design = "design.json"
 
