@@ -62,22 +62,36 @@ module interpolator (
     DONE
   } phase_t;
 
-  // Angle bits of one group
-  function automatic logic [6:0] angle_bits(input logic [2:0] nc, input logic [1:0] codebook);
-    logic [6:0] angle_pairs;
-    logic [6:0] pair_bits;
-    case (nc)
-      3'd1:    angle_pairs = 7'd3;
-      3'd2:    angle_pairs = 7'd5;
-      default: angle_pairs = 7'd6;
-    endcase
+  // Bits of one phi and psi pair, times the group count
+  function automatic logic [13:0] pair_total(input logic [9:0] groups, input logic [1:0] codebook);
     case (codebook)
-      2'd0:    pair_bits = 7'd6;
-      2'd1:    pair_bits = 7'd10;
-      2'd2:    pair_bits = 7'd12;
-      default: pair_bits = 7'd16;
+      2'd0:    pair_total = {2'b00, groups, 2'b00} + {3'b000, groups, 1'b0};
+      2'd1:    pair_total = {1'b0, groups, 3'b000} + {3'b000, groups, 1'b0};
+      2'd2:    pair_total = {1'b0, groups, 3'b000} + {2'b00, groups, 2'b00};
+      default: pair_total = {groups, 4'b0000};
     endcase
-    angle_bits = angle_pairs * pair_bits;
+  endfunction
+
+  // Bit position of the delta SNR section: the angle bits of all groups, from the pair total
+  // and the number of pairs, and the average SNR bytes
+  function automatic logic [15:0] snr_offset(input logic [13:0] pairs_bits, input logic [2:0] nc);
+    logic [15:0] high;
+    logic [15:0] low;
+    case (nc)
+      3'd1: begin
+        high = {1'b0, pairs_bits, 1'b0};
+        low  = {2'b00, pairs_bits};
+      end
+      3'd2: begin
+        high = {pairs_bits, 2'b00};
+        low  = {2'b00, pairs_bits};
+      end
+      default: begin
+        high = {pairs_bits, 2'b00};
+        low  = {1'b0, pairs_bits, 1'b0};
+      end
+    endcase
+    snr_offset = high + low + {10'd0, nc, 3'b000};
   endfunction
 
   // Pipeline handshakes, defined with their stages below
@@ -88,7 +102,7 @@ module interpolator (
   logic x1_ready;
   logic x2_ready;
   logic packer_take;
-  logic last_taken;
+  logic last_sent_q;
 
   // Report sequencing
 
@@ -96,13 +110,13 @@ module interpolator (
   logic [1:0] setup_step_q;
 
   // Report constants
+  // The angle section is sized by shifts and adds over two steps, as the multiply is slow.
   logic [2:0]  nc_q;
   logic        ng16_q;
   logic        mu_q;
   logic [9:0]  groups_q;
   logic [9:0]  base_q;
-  logic [6:0]  angle_bits_q;
-  logic [15:0] angle_total_q;
+  logic [13:0] pair_total_q;
   logic [15:0] snr_offset_q;
 
   always_ff @(posedge clk) begin
@@ -113,13 +127,10 @@ module interpolator (
           ng16_q       <= out_format.ng16;
           mu_q         <= out_format.codebook[1];
           groups_q     <= out_format.groups;
-          angle_bits_q <= angle_bits(out_format.nc, out_format.codebook);
+          pair_total_q <= pair_total(out_format.groups, out_format.codebook);
         end
         2'd1: begin
-          angle_total_q <= {6'd0, groups_q} * {9'd0, angle_bits_q};
-        end
-        2'd2: begin
-          snr_offset_q <= angle_total_q + {10'd0, nc_q, 3'b000};
+          snr_offset_q <= snr_offset(pair_total_q, nc_q);
         end
         default: begin
         end
@@ -236,7 +247,7 @@ module interpolator (
           end
         end
         FINISH: begin
-          if (last_taken) begin
+          if (last_sent_q) begin
             phase_q    <= DONE;
             out_done_q <= 1'b1;
             base_q     <= base_q + groups_q;
@@ -386,7 +397,6 @@ module interpolator (
   logic       window_pop;
   logic       window_push;
   logic [1:0] window_count;
-  logic [1:0] window_place;
   logic [2:0] window_load;
   logic [2:0] window_valid_d;
 
@@ -395,36 +405,39 @@ module interpolator (
   assign fetch_next  = fetch_slot_q + {9'd0, fetch_grant};
   assign fetch_raise = !fetch_hold && reserved_q != 2'd3 && fetch_next != store_wr_count;
 
-  // Drop the head as soon as the tone that d3 holds next cycle needs a later group, so that a
-  // change of group costs no issue cycle.
-  logic       next_valid;
-  logic [9:0] next_ring;
-  logic [8:0] next_word;
+  // Compare the head with the tone in d3
+  logic ring_ahead;
 
-  assign next_valid = (d3_valid_q && !d3_fire) || d2_valid_q;
-  assign next_ring  = d3_valid_q && !d3_fire ? d3_ring_q : d2_ring_q;
-  assign next_word  = d3_valid_q && !d3_fire ? d3_snr_bit_q[15:7] : d2_snr_bit_q[15:7];
+  assign ring_ahead = window_slot_q != d3_ring_q;
 
   // Drop groups of earlier reports too, because a tone map can leave a report's last groups
   // unused and they must still leave the store. The head lies at most 512 slots behind base.
+  // The check is registered and skipped in the cycle after a pop, when it still describes
+  // the old head. Base only moves on between reports, so a stale head stays stale.
   logic [9:0] base_distance;
-  logic       head_stale;
+  logic       stale_q;
+  logic       popped_q;
 
   assign base_distance = base_q - window_slot_q;
-  assign head_stale    = base_distance != 10'd0 && base_distance <= 10'd512;
 
-  assign window_push  = fetch_pending_q[1];
-  assign window_pop   = window_valid_q[0]
-                        && ((next_valid && window_slot_q != next_ring) || head_stale);
+  // Drop the head once the tone in d3 needs a later group
+  // The tone then issues a cycle later, which the output rate of two tones in three cycles
+  // absorbs. Looking ahead to d2 would put the issue decision into the gate enables.
+  assign window_push = fetch_pending_q[1];
+  assign window_pop  = window_valid_q[0]
+                       && ((d3_valid_q && ring_ahead) || (stale_q && !popped_q));
+
+  // Load an entry on every pop or push that may fill it
+  // An entry that is left invalid may take stray data, which keeps the enables short.
+  assign window_load[0] = window_pop || (window_push && !window_valid_q[0]);
+  assign window_load[1] = window_pop ? window_valid_q[1] : (window_push && !window_valid_q[1]);
+  assign window_load[2] = window_push && window_valid_q[1];
+
   assign window_count = {1'b0, window_valid_q[0]} + {1'b0, window_valid_q[1]}
                         + {1'b0, window_valid_q[2]};
-  assign window_place = window_count - {1'b0, window_pop};
 
   always_comb begin
-    window_load[0] = (window_pop && window_valid_q[1]) || (window_push && window_place == 2'd0);
-    window_load[1] = (window_pop && window_valid_q[2]) || (window_push && window_place == 2'd1);
-    window_load[2] = window_push && window_place == 2'd2;
-    case (window_place + {1'b0, window_push})
+    case (window_count - {1'b0, window_pop} + {1'b0, window_push})
       2'd0:    window_valid_d = 3'b000;
       2'd1:    window_valid_d = 3'b001;
       2'd2:    window_valid_d = 3'b011;
@@ -440,6 +453,8 @@ module interpolator (
       reserved_q      <= 2'd0;
       window_valid_q  <= 3'b000;
       window_slot_q   <= 10'd0;
+      stale_q         <= 1'b0;
+      popped_q        <= 1'b0;
     end else begin
       fetch_slot_q    <= fetch_next;
       fetch_q         <= fetch_hold || fetch_raise;
@@ -447,6 +462,8 @@ module interpolator (
       reserved_q      <= reserved_q + {1'b0, fetch_raise} - {1'b0, window_pop};
       window_valid_q  <= window_valid_d;
       window_slot_q   <= window_slot_q + {9'd0, window_pop};
+      stale_q         <= base_distance != 10'd0 && base_distance <= 10'd512;
+      popped_q        <= window_pop;
     end
   end
 
@@ -466,8 +483,7 @@ module interpolator (
     );
   end
 
-  // Take the next entry when it is valid. An entry below a valid one loads only on a pop, so
-  // the select needs no pop term.
+  // Take the next entry when it is valid, else the arriving group
   always_ff @(posedge window_clk[0]) begin
     window_0_q <= window_valid_q[1] ? window_1_q : store_rd_data;
   end
@@ -499,20 +515,22 @@ module interpolator (
   logic       snr_raise;
   logic       snr_pop;
   logic       snr_push;
-  logic       snr_place;
   logic [1:0] snr_load;
   logic       snr_init;
+  logic       word_ahead;
+
+  assign word_ahead = snr_word_q != d3_snr_bit_q[15:7];
 
   assign snr_init  = phase_q == SETUP && setup_step_q == 2'd3;
   assign snr_grant = snr_fetch_en_q & snr_rd_grant;
   assign snr_hold  = snr_fetch_en_q & ~snr_rd_grant;
   assign snr_raise = snr_active_q && !snr_hold && snr_reserved_q != 2'd2;
   assign snr_push  = snr_pending_q[1];
-  assign snr_pop   = next_valid && mu_q && snr_valid_q[0] && snr_word_q != next_word;
-  assign snr_place = snr_valid_q[0] && (snr_valid_q[1] == snr_pop);
 
-  assign snr_load[0] = (snr_pop && snr_valid_q[1]) || (snr_push && !snr_place);
-  assign snr_load[1] = snr_push && snr_place;
+  // Drop the oldest word once the tone in d3 needs a later one, and load as in the group window
+  assign snr_pop     = mu_q && snr_valid_q[0] && d3_valid_q && word_ahead;
+  assign snr_load[0] = snr_pop || (snr_push && !snr_valid_q[0]);
+  assign snr_load[1] = snr_push && snr_valid_q[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -597,21 +615,34 @@ module interpolator (
   logic group_ready;
   logic snr_ready;
 
-  assign group_ready = window_valid_q[0] && window_slot_q == d3_ring_q
+  assign group_ready = window_valid_q[0] && !ring_ahead
                        && (d3_weight_q == 4'd0 || window_valid_q[1]);
-  assign snr_ready   = !mu_q || (snr_valid_q[0] && snr_word_q == d3_snr_bit_q[15:7]
+  assign snr_ready   = !mu_q || (snr_valid_q[0] && !word_ahead
                                  && (!d3_straddle_q || snr_valid_q[1]));
   assign d3_fire     = d3_valid_q && group_ready && snr_ready && x1_ready;
 
   // Interpolation
-  // v = M[g] + ((d x (M[g + 1] - M[g]) + Ng / 2) >> log2(Ng)), which stays inside the 12-bit
-  // range, so the sum needs no saturation.
+  // v = M[g] + ((d x (M[g + 1] - M[g]) + 8) >> 4) with the weight d in sixteenths equals
+  // (sum over bit k of d of 2^k x (bit k ? M[g + 1] : M[g]) + M[g] + 8) >> 4, because the
+  // selected terms add up to d x M[g + 1] + (15 - d) x M[g]. The result stays inside the
+  // 12-bit range, so it needs no saturation, and at weight zero the upper entry is never used.
 
-  // Stage x1: difference to the upper group
+  // Full adder over a vector, carry shifted into place
+  function automatic logic [31:0] carry_save(input logic [15:0] a, input logic [15:0] b,
+                                             input logic [15:0] c);
+    logic [15:0] sum;
+    logic [14:0] carry;
+    sum   = a ^ b ^ c;
+    carry = (a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0]);
+    carry_save = {carry, 1'b0, sum};
+  endfunction
+
+  // Stage x1: the five terms and the rounding constant reduced to a sum and a carry
+  // Only bits 4 and up are kept, with the carry out of the low four bits.
   logic                     x1_valid_q;
-  logic [FIELDS-1:0][11:0]  x1_base_q;
-  logic [FIELDS-1:0][12:0]  x1_delta_q;
-  logic [3:0]               x1_weight_q;
+  logic [FIELDS-1:0][11:0]  x1_sum_q;
+  logic [FIELDS-1:0][11:0]  x1_carry_q;
+  logic [FIELDS-1:0]        x1_round_q;
   logic [12:0]              x1_tone_q;
   logic [15:0]              x1_snr_q;
   logic                     x1_last_q;
@@ -639,27 +670,39 @@ module interpolator (
     .gated_clk   (x1_clk)
   );
 
-  // Clear the difference at weight zero, where the upper entry may never have been loaded
-  logic [12:0] delta_mask;
-
-  assign delta_mask = {13{d3_weight_q != 4'd0}};
-
   always_ff @(posedge x1_clk) begin
     for (int field = 0; field < FIELDS; field++) begin
-      x1_base_q[field]  <= lower_fields[field];
-      x1_delta_q[field] <= ({upper_fields[field][11], upper_fields[field]}
-                            - {lower_fields[field][11], lower_fields[field]}) & delta_mask;
+      logic [3:0][15:0] term;
+      logic [15:0]      lower;
+      logic [31:0]      first;
+      logic [31:0]      second;
+      logic [31:0]      third;
+      logic [31:0]      last;
+
+      // Select each weighted term
+      lower = 16'($signed(lower_fields[field]));
+      for (int k = 0; k < 4; k++) begin
+        term[k] = 16'($signed(d3_weight_q[k] ? upper_fields[field] : lower_fields[field])) << k;
+      end
+
+      // Reduce six operands to two
+      first  = carry_save(term[0], term[1], term[2]);
+      second = carry_save(term[3], lower, 16'd8);
+      third  = carry_save(first[15:0], first[31:16], second[15:0]);
+      last   = carry_save(third[15:0], third[31:16], second[31:16]);
+
+      x1_sum_q[field]   <= last[15:4];
+      x1_carry_q[field] <= last[31:20];
+      x1_round_q[field] <= {1'b0, last[3:0]} + {1'b0, last[19:16]} > 5'd15;
     end
-    x1_weight_q <= d3_weight_q;
-    x1_tone_q   <= d3_tone_q;
-    x1_snr_q    <= mu_q ? snr_field & stream_mask : 16'd0;
-    x1_last_q   <= d3_last_q;
+    x1_tone_q <= d3_tone_q;
+    x1_snr_q  <= mu_q ? snr_field & stream_mask : 16'd0;
+    x1_last_q <= d3_last_q;
   end
 
-  // Stage x2: weighted and rounded step
+  // Stage x2: the interpolated tone
   logic                     x2_valid_q;
-  logic [FIELDS-1:0][11:0]  x2_base_q;
-  logic [FIELDS-1:0][12:0]  x2_step_q;
+  logic [FIELDS-1:0][11:0]  x2_value_q;
   logic [12:0]              x2_tone_q;
   logic [15:0]              x2_snr_q;
   logic                     x2_last_q;
@@ -687,26 +730,16 @@ module interpolator (
 
   always_ff @(posedge x2_clk) begin
     for (int field = 0; field < FIELDS; field++) begin
-      logic signed [17:0] product;
-      product = $signed(x1_delta_q[field]) * $signed({1'b0, x1_weight_q}) + 18'sd8;
-      x2_step_q[field] <= 13'(product >>> 4);
-      x2_base_q[field] <= x1_base_q[field];
+      x2_value_q[field] <= x1_sum_q[field] + x1_carry_q[field] + {11'd0, x1_round_q[field]};
     end
     x2_tone_q <= x1_tone_q;
     x2_snr_q  <= x1_snr_q;
     x2_last_q <= x1_last_q;
   end
 
-  logic [FIELDS-1:0][11:0] tone_fields;
-  logic [383:0]            tone_value;
+  logic [383:0] tone_value;
 
-  always_comb begin
-    for (int field = 0; field < FIELDS; field++) begin
-      tone_fields[field] = x2_base_q[field] + x2_step_q[field][11:0];
-    end
-  end
-
-  assign tone_value = tone_fields;
+  assign tone_value = x2_value_q;
 
   // Pack tone pairs into beats
   // Beat 0 is A[255:0], beat 1 is {B[127:0], A[383:256]} and beat 2 is B[383:128]. The upper
@@ -775,7 +808,8 @@ module interpolator (
 
   // Output stage
   // A skid register takes the beat that arrives while the port is stalled, so that mtx_ready
-  // reaches only the output registers and the pipeline sees registered state.
+  // reaches only the output registers and the pipeline sees registered state. The report ends
+  // a cycle after its last beat is taken, for the same reason.
 
   logic  out_valid_q;
   beat_t out_q;
@@ -794,13 +828,14 @@ module interpolator (
   assign out_load    = out_advance && (skid_valid_q || beat_emit);
   assign skid_load   = !out_advance && beat_emit;
   assign skid_free   = !skid_valid_q;
-  assign last_taken  = transfer && out_q.last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid_q  <= 1'b0;
       skid_valid_q <= 1'b0;
+      last_sent_q  <= 1'b0;
     end else begin
+      last_sent_q <= transfer && out_q.last;
       if (out_advance) begin
         out_valid_q <= skid_valid_q || beat_emit;
       end
@@ -842,7 +877,7 @@ module interpolator (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(window_push && window_place == 2'd3));
+      assert (!(window_push && window_valid_q[2] && !window_pop));
       assert (!(snr_push && snr_valid_q[1] && !snr_pop));
       assert (!(snr_init && (snr_pending_q != 2'b00)));
       assert (!(phase_q == IDLE && (d1_valid_q || d2_valid_q || d3_valid_q || x1_valid_q

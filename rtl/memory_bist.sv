@@ -137,13 +137,12 @@ module memory_bist (
     end
   end
 
+  // Load the operation every cycle, since the macros and the checks ignore it without bist_ce
   always_ff @(posedge bist_clk) begin
-    if (sequence_q) begin
-      bist_addr          <= op_addr;
-      bist_wdata         <= BACKGROUND[background_q] ^ {128{op_polarity}};
-      issue_polarity_q   <= op_polarity;
-      issue_background_q <= background_q;
-    end
+    bist_addr          <= op_addr;
+    bist_wdata         <= BACKGROUND[background_q] ^ {128{op_polarity}};
+    issue_polarity_q   <= op_polarity;
+    issue_background_q <= background_q;
   end
 
   // Follow each read to its data, two cycles after the macro access
@@ -188,9 +187,7 @@ module memory_bist (
   end
 
   always_ff @(posedge bist_clk) begin
-    if (read_tag_q[1]) begin
-      mismatch_q <= mismatch;
-    end
+    mismatch_q <= mismatch;
   end
 
   always_ff @(posedge bist_clk) begin

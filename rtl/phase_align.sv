@@ -22,13 +22,22 @@ module phase_align (
   output logic         busy
 );
 
-  localparam int CORDIC_STAGES = 5;
+  // one CORDIC iteration per stage, iterations 1 to 9
+  localparam int CORDIC_STAGES = 9;
 
   // A[i] = floor(65536 atan(2^-i) / (2 pi) + 0.5)
   localparam logic signed [15:0] ATAN [12] = '{
     16'sd8192, 16'sd4836, 16'sd2555, 16'sd1297, 16'sd651, 16'sd326,
     16'sd163, 16'sd81, 16'sd41, 16'sd20, 16'sd10, 16'sd5
   };
+
+  // Carry-save sums are kept modulo 2^28, which holds every sum of the alignment
+  localparam int SUM_BITS = 28;
+  localparam int MAX_ROWS = 28;
+
+  typedef logic [SUM_BITS-1:0]  row_t;
+  typedef row_t [MAX_ROWS-1:0]  rows_t;
+  typedef row_t [1:0]           pair_t;
 
   typedef struct packed {
     logic signed [29:0] x;
@@ -43,25 +52,90 @@ module phase_align (
     logic [1:0] nc;
   } tag_t;
 
+  // Partial products of m q for a signed multiplier q of q_bits bits, one row per bit of q, all of
+  // positive weight (Baugh-Wooley). The multiplicand m has m_bits bits and is signed if m_signed.
+  // The sum of the rows is m q - product_offset(m_bits, q_bits, m_signed) modulo 2^28.
+  function automatic rows_t product_rows(input rows_t rows, input int first, input logic [15:0] m,
+                                         input int m_bits, input logic m_signed, input logic [15:0] q,
+                                         input int q_bits);
+    for (int j = 0; j < q_bits; j++) begin
+      row_t row;
+      row = '0;
+      for (int i = 0; i < m_bits; i++) begin
+        logic sign_m;
+        logic sign_q;
+        sign_m = m_signed && i == m_bits - 1;
+        sign_q = j == q_bits - 1;
+        row[i + j] = (sign_m != sign_q) ? !(m[i] && q[j]) : m[i] && q[j];
+      end
+      rows[first + j] = row;
+    end
+    return rows;
+  endfunction
+
+  function automatic row_t product_offset(input int m_bits, input int q_bits, input logic m_signed);
+    if (m_signed) begin
+      return row_t'((1 << (m_bits - 1)) + (1 << (q_bits - 1)) - (1 << (m_bits + q_bits - 1)));
+    end
+    return row_t'((1 << (q_bits - 1)) - (1 << (m_bits + q_bits - 1)));
+  endfunction
+
+  // Reduce rows to a sum and a carry row with 3:2 compressors
+  function automatic pair_t compress(input rows_t rows, input int count);
+    int left;
+    left = count;
+    for (int level = 0; level < 8; level++) begin
+      if (left > 2) begin
+        rows_t next;
+        int kept;
+        next = '0;
+        kept = 0;
+        for (int k = 0; k < MAX_ROWS / 3; k++) begin
+          if (3 * k + 2 < left) begin
+            row_t a;
+            row_t b;
+            row_t c;
+            a = rows[3 * k];
+            b = rows[3 * k + 1];
+            c = rows[3 * k + 2];
+            next[kept] = a ^ b ^ c;
+            next[kept + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+            kept += 2;
+          end
+        end
+        for (int k = 3 * (left / 3); k < left; k++) begin
+          next[kept] = rows[k];
+          kept += 1;
+        end
+        rows = next;
+        left = kept;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  // The sign of y picks between adding and subtracting, and the carry for the subtraction
+  // enters at a spare low bit, so that each step is one carry chain.
+  function automatic logic [29:0] add_or_subtract(input logic [29:0] a, input logic [29:0] b,
+                                                  input logic subtract);
+    return 30'(({a, 1'b1} + {b ^ {30{subtract}}, subtract}) >> 1);
+  endfunction
+
   function automatic cordic_t cordic_iteration(input cordic_t state, input int i);
     cordic_t next;
-    if (!state.y[29]) begin
-      next.x = state.x + (state.y >>> i);
-      next.y = state.y - (state.x >>> i);
-      next.z = state.z + ATAN[i];
-    end else begin
-      next.x = state.x - (state.y >>> i);
-      next.y = state.y + (state.x >>> i);
-      next.z = state.z - ATAN[i];
-    end
+    logic    negative;
+    negative = state.y[29];
+    next.x   = add_or_subtract(state.x, state.y >>> i, negative);
+    next.y   = add_or_subtract(state.y, state.x >>> i, !negative);
+    next.z   = negative ? state.z - ATAN[i] : state.z + ATAN[i];
     return next;
   endfunction
 
-  function automatic logic [11:0] sat12(input logic signed [27:0] value);
-    if (value > 28'sd2047) begin
+  function automatic logic [11:0] sat12(input logic signed [13:0] value);
+    if (value > 14'sd2047) begin
       return 12'h7ff;
     end
-    if (value < -28'sd2048) begin
+    if (value < -14'sd2048) begin
       return 12'h800;
     end
     return 12'(value);
@@ -128,13 +202,13 @@ module phase_align (
     end
   end
 
-  // Correlate: partial products of conj(a) u, with u split at bit 6
+  // Correlate: conj(a) u of each row in carry-save form
   logic                   corr_valid;
   logic                   corr_clk;
   tag_t                   corr_tag;
   logic                   corr_first;
-  logic [3:0][3:0][17:0]  corr_low;
-  logic [3:0][3:0][17:0]  corr_high;
+  pair_t [3:0]            corr_i;
+  pair_t [3:0]            corr_q;
 
   clock_gate u_corr_gate (
     .clk         (clk),
@@ -144,35 +218,38 @@ module phase_align (
     .gated_clk   (corr_clk)
   );
 
-  // products in the order a_I u_I, a_Q u_Q, a_I u_Q, a_Q u_I
+  // a_I u_Q - a_Q u_I is taken as a_I u_Q + (~a_Q) u_I + u_I, and the row of u_I has its sign
+  // bit inverted, which leaves -2^11 for the offset
   always_ff @(posedge corr_clk) begin
     corr_tag   <= '{col: in_col, last: in_last, nc: in_nc};
     corr_first <= in_first;
     for (int r = 0; r < 4; r++) begin
-      logic signed [11:0] a_i;
-      logic signed [11:0] a_q;
-      logic signed [6:0]  u_i_low;
-      logic signed [6:0]  u_q_low;
-      logic signed [5:0]  u_i_high;
-      logic signed [5:0]  u_q_high;
-      a_i      = reference[24 * r +: 12];
-      a_q      = reference[24 * r + 12 +: 12];
-      u_i_low  = {1'b0, in_data[24 * r +: 6]};
-      u_q_low  = {1'b0, in_data[24 * r + 12 +: 6]};
-      u_i_high = in_data[24 * r + 6 +: 6];
-      u_q_high = in_data[24 * r + 18 +: 6];
-      corr_low[r][0]  <= 18'(a_i * u_i_low);
-      corr_low[r][1]  <= 18'(a_q * u_q_low);
-      corr_low[r][2]  <= 18'(a_i * u_q_low);
-      corr_low[r][3]  <= 18'(a_q * u_i_low);
-      corr_high[r][0] <= 18'(a_i * u_i_high);
-      corr_high[r][1] <= 18'(a_q * u_q_high);
-      corr_high[r][2] <= 18'(a_i * u_q_high);
-      corr_high[r][3] <= 18'(a_q * u_i_high);
+      logic [11:0] a_i;
+      logic [11:0] a_q;
+      logic [11:0] u_i;
+      logic [11:0] u_q;
+      rows_t       rows_i;
+      rows_t       rows_q;
+      a_i    = reference[24 * r +: 12];
+      a_q    = reference[24 * r + 12 +: 12];
+      u_i    = in_data[24 * r +: 12];
+      u_q    = in_data[24 * r + 12 +: 12];
+      rows_i = '0;
+      rows_i = product_rows(rows_i, 0, 16'(a_i), 12, 1'b1, 16'(u_i), 12);
+      rows_i = product_rows(rows_i, 12, 16'(a_q), 12, 1'b1, 16'(u_q), 12);
+      rows_q = '0;
+      rows_q = product_rows(rows_q, 0, 16'(a_i), 12, 1'b1, 16'(u_q), 12);
+      rows_q = product_rows(rows_q, 12, 16'(~a_q), 12, 1'b1, 16'(u_i), 12);
+      rows_q[24] = row_t'({~u_i[11], u_i[10:0]});
+      corr_i[r] <= compress(rows_i, 24);
+      corr_q[r] <= compress(rows_q, 25);
     end
   end
 
   // Sum the rows
+  localparam row_t CORR_OFFSET_I = row_t'(8 * product_offset(12, 12, 1'b1));
+  localparam row_t CORR_OFFSET_Q = row_t'(8 * product_offset(12, 12, 1'b1) - 4 * (1 << 11));
+
   logic                   sum_valid;
   logic                   sum_clk;
   tag_t                   sum_tag;
@@ -189,24 +266,26 @@ module phase_align (
   );
 
   always_ff @(posedge sum_clk) begin
-    logic signed [27:0] low_i;
-    logic signed [27:0] high_i;
-    logic signed [27:0] low_q;
-    logic signed [27:0] high_q;
-    low_i  = '0;
-    high_i = '0;
-    low_q  = '0;
-    high_q = '0;
+    rows_t rows_i;
+    rows_t rows_q;
+    pair_t total_i;
+    pair_t total_q;
+    rows_i = '0;
+    rows_q = '0;
     for (int r = 0; r < 4; r++) begin
-      low_i  = low_i + 28'(signed'(corr_low[r][0])) + 28'(signed'(corr_low[r][1]));
-      high_i = high_i + 28'(signed'(corr_high[r][0])) + 28'(signed'(corr_high[r][1]));
-      low_q  = low_q + 28'(signed'(corr_low[r][2])) - 28'(signed'(corr_low[r][3]));
-      high_q = high_q + 28'(signed'(corr_high[r][2])) - 28'(signed'(corr_high[r][3]));
+      rows_i[2 * r]     = corr_i[r][0];
+      rows_i[2 * r + 1] = corr_i[r][1];
+      rows_q[2 * r]     = corr_q[r][0];
+      rows_q[2 * r + 1] = corr_q[r][1];
     end
+    rows_i[8] = CORR_OFFSET_I;
+    rows_q[8] = CORR_OFFSET_Q;
+    total_i   = compress(rows_i, 9);
+    total_q   = compress(rows_q, 9);
     sum_tag   <= corr_tag;
     sum_first <= corr_first;
-    sum_i     <= (high_i <<< 6) + low_i;
-    sum_q     <= (high_q <<< 6) + low_q;
+    sum_i     <= total_i[0] + total_i[1];
+    sum_q     <= total_q[0] + total_q[1];
   end
 
   // CORDIC: fold into the right half-plane and take iteration 0
@@ -261,7 +340,7 @@ module phase_align (
   assign cordic_base[0]  = fold_base;
   assign cordic_zero[0]  = fold_zero_q;
 
-  // Iterations 1 to 10, two per stage
+  // Iterations 1 to 9, one per stage
   for (genvar s = 1; s <= CORDIC_STAGES; s++) begin : g_cordic
     logic    stage_clk;
     cordic_t state;
@@ -278,7 +357,7 @@ module phase_align (
     );
 
     always_ff @(posedge stage_clk) begin
-      state <= cordic_iteration(cordic_iteration(cordic_state[s - 1], 2 * s - 1), 2 * s);
+      state <= cordic_iteration(cordic_state[s - 1], s);
       tag   <= cordic_tag[s - 1];
       base  <= cordic_base[s - 1];
       zero  <= cordic_zero[s - 1];
@@ -290,34 +369,32 @@ module phase_align (
     assign cordic_zero[s]  = zero;
   end
 
-  // Iteration 11 on z alone, round to a phase index and look it up
+  // Iteration 10, then iteration 11 on z alone and the rounding of theta
   logic                   angle_valid;
   logic                   angle_clk;
   tag_t                   angle_tag;
-  logic [13:0]            angle_sine;
-  logic [13:0]            angle_cosine;
-  logic [1:0]             angle_quadrant;
-  logic                   last_y_negative;
-  logic signed [15:0]     last_z;
-  logic signed [15:0]     z_final;
+  logic [9:0]             angle_theta;
+  cordic_t                last_state;
+  logic                   last_negative;
+  logic                   final_negative;
+  logic signed [15:0]     z_up;
+  logic signed [15:0]     z_down;
+  logic signed [15:0]     z_rounding;
   logic [9:0]             z_rounded;
   logic [9:0]             theta;
-  logic [13:0]            table_sine;
-  logic [13:0]            table_cosine;
 
-  assign last_y_negative = cordic_state[CORDIC_STAGES].y[29];
-  assign last_z          = cordic_state[CORDIC_STAGES].z;
-  assign z_final         = last_y_negative ? last_z - ATAN[11] : last_z + ATAN[11];
-  assign z_rounded       = 10'((z_final + 16'sd32) >>> 6);
-  assign theta           = cordic_zero[CORDIC_STAGES]
-                           ? 10'd0
-                           : {z_rounded[9] ^ cordic_base[CORDIC_STAGES], z_rounded[8:0]};
-
-  sine_table u_table (
-    .index  (theta[7:0]),
-    .sine   (table_sine),
-    .cosine (table_cosine)
-  );
+  // z + A[10] or z - A[10], then + A[11] or - A[11] and the rounding 32, with the last sign late
+  assign last_state     = cordic_state[CORDIC_STAGES];
+  assign last_negative  = last_state.y[29];
+  assign final_negative = 1'(add_or_subtract(last_state.y, last_state.x >>> (CORDIC_STAGES + 1), !last_negative)
+                            >> 29);
+  assign z_up           = last_state.z + (last_negative ? 16'sd27 : 16'sd47);
+  assign z_down         = last_state.z + (last_negative ? 16'sd17 : 16'sd37);
+  assign z_rounding     = final_negative ? z_down : z_up;
+  assign z_rounded      = 10'(z_rounding >>> 6);
+  assign theta          = cordic_zero[CORDIC_STAGES]
+                          ? 10'd0
+                          : {z_rounded[9] ^ cordic_base[CORDIC_STAGES], z_rounded[8:0]};
 
   clock_gate u_angle_gate (
     .clk         (clk),
@@ -328,24 +405,34 @@ module phase_align (
   );
 
   always_ff @(posedge angle_clk) begin
-    angle_tag      <= cordic_tag[CORDIC_STAGES];
-    angle_sine     <= table_sine;
-    angle_cosine   <= table_cosine;
-    angle_quadrant <= theta[9:8];
+    angle_tag   <= cordic_tag[CORDIC_STAGES];
+    angle_theta <= theta;
   end
 
-  // Fold the quadrant into signed cosine and sine, and fetch the column
+  // Look up the angle and pick the derotation operands by quadrant. With C and S from the table,
+  // the row's I and Q are each C x + S y, where (x, y) runs through (u_I, u_Q), (u_Q, -u_I),
+  // (-u_I, -u_Q) and (-u_Q, u_I): I takes the quadrant's pair and Q the next one. A negated
+  // operand is held inverted, and the missing C or S is added as a row.
   logic                   trig_valid;
   logic                   trig_clk;
   tag_t                   trig_tag;
-  logic [95:0]            trig_column;
-  logic signed [14:0]     trig_cos;
-  logic signed [14:0]     trig_sin;
-  logic signed [14:0]     pos_sine;
-  logic signed [14:0]     pos_cosine;
+  logic [13:0]            trig_cosine;
+  logic [13:0]            trig_sine;
+  logic [3:0][1:0][11:0]  trig_x;
+  logic [3:0][1:0][11:0]  trig_y;
+  logic [1:0]             trig_negate_x;
+  logic [1:0]             trig_negate_y;
+  logic [13:0]            table_sine;
+  logic [13:0]            table_cosine;
+  logic [95:0]            derot_column;
 
-  assign pos_sine   = {1'b0, angle_sine};
-  assign pos_cosine = {1'b0, angle_cosine};
+  sine_table u_table (
+    .index  (angle_theta[7:0]),
+    .sine   (table_sine),
+    .cosine (table_cosine)
+  );
+
+  assign derot_column = held[angle_tag.col];
 
   clock_gate u_trig_gate (
     .clk         (clk),
@@ -357,42 +444,35 @@ module phase_align (
 
   always_ff @(posedge trig_clk) begin
     trig_tag    <= angle_tag;
-    trig_column <= held[angle_tag.col];
-    case (angle_quadrant)
-      2'd0: begin
-        trig_cos <= pos_cosine;
-        trig_sin <= pos_sine;
+    trig_cosine <= table_cosine;
+    trig_sine   <= table_sine;
+    for (int o = 0; o < 2; o++) begin
+      logic [1:0] pair;
+      logic       negate_x;
+      logic       negate_y;
+      pair     = angle_theta[9:8] + 2'(o);
+      negate_x = pair[1];
+      negate_y = pair[1] ^ pair[0];
+      trig_negate_x[o] <= negate_x;
+      trig_negate_y[o] <= negate_y;
+      for (int r = 0; r < 4; r++) begin
+        logic [11:0] u_i;
+        logic [11:0] u_q;
+        u_i = derot_column[24 * r +: 12];
+        u_q = derot_column[24 * r + 12 +: 12];
+        trig_x[r][o] <= (pair[0] ? u_q : u_i) ^ {12{negate_x}};
+        trig_y[r][o] <= (pair[0] ? u_i : u_q) ^ {12{negate_y}};
       end
-      2'd1: begin
-        trig_cos <= -pos_sine;
-        trig_sin <= pos_cosine;
-      end
-      2'd2: begin
-        trig_cos <= -pos_cosine;
-        trig_sin <= -pos_sine;
-      end
-      default: begin
-        trig_cos <= pos_sine;
-        trig_sin <= -pos_cosine;
-      end
-    endcase
+    end
   end
 
-  // Derotate: partial products, with the angle split at bit 7
+  // Derotate: C x + S y + 8192 of each row and output in carry-save form
+  localparam row_t DEROT_OFFSET = row_t'(2 * product_offset(14, 12, 1'b0) + 8192);
+
   logic                   derot_valid;
   logic                   derot_clk;
   tag_t                   derot_tag;
-  logic [3:0][3:0][18:0]  derot_low;
-  logic [3:0][3:0][19:0]  derot_high;
-  logic signed [7:0]      cos_high;
-  logic signed [7:0]      sin_high;
-  logic signed [7:0]      cos_low;
-  logic signed [7:0]      sin_low;
-
-  assign cos_high = trig_cos[14:7];
-  assign sin_high = trig_sin[14:7];
-  assign cos_low  = {1'b0, trig_cos[6:0]};
-  assign sin_low  = {1'b0, trig_sin[6:0]};
+  pair_t [3:0][1:0]       derot_sum;
 
   clock_gate u_derot_gate (
     .clk         (clk),
@@ -402,37 +482,34 @@ module phase_align (
     .gated_clk   (derot_clk)
   );
 
-  // products in the order c u_I, s u_Q, c u_Q, s u_I
   always_ff @(posedge derot_clk) begin
     derot_tag <= trig_tag;
     for (int r = 0; r < 4; r++) begin
-      logic signed [11:0] u_i;
-      logic signed [11:0] u_q;
-      u_i = trig_column[24 * r +: 12];
-      u_q = trig_column[24 * r + 12 +: 12];
-      derot_low[r][0]  <= 19'(cos_low * u_i);
-      derot_low[r][1]  <= 19'(sin_low * u_q);
-      derot_low[r][2]  <= 19'(cos_low * u_q);
-      derot_low[r][3]  <= 19'(sin_low * u_i);
-      derot_high[r][0] <= 20'(cos_high * u_i);
-      derot_high[r][1] <= 20'(sin_high * u_q);
-      derot_high[r][2] <= 20'(cos_high * u_q);
-      derot_high[r][3] <= 20'(sin_high * u_i);
+      for (int o = 0; o < 2; o++) begin
+        rows_t       rows;
+        logic [13:0] cosine_row;
+        logic [13:0] sine_row;
+        cosine_row = trig_cosine & {14{trig_negate_x[o]}};
+        sine_row   = trig_sine & {14{trig_negate_y[o]}};
+        rows       = '0;
+        rows       = product_rows(rows, 0, 16'(trig_cosine), 14, 1'b0, 16'(trig_x[r][o]), 12);
+        rows       = product_rows(rows, 12, 16'(trig_sine), 14, 1'b0, 16'(trig_y[r][o]), 12);
+        rows[24]   = row_t'(cosine_row);
+        rows[25]   = row_t'(sine_row);
+        rows[26]   = DEROT_OFFSET;
+        derot_sum[r][o] <= compress(rows, 27);
+      end
     end
   end
 
   // Round to 12 bits and write back
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      logic signed [27:0] high_i;
-      logic signed [27:0] high_q;
-      logic signed [27:0] total_i;
-      logic signed [27:0] total_q;
-      high_i  = 28'(signed'(derot_high[r][0])) + 28'(signed'(derot_high[r][1]));
-      high_q  = 28'(signed'(derot_high[r][2])) - 28'(signed'(derot_high[r][3]));
-      total_i = (high_i <<< 7) + 28'(signed'(derot_low[r][0])) + 28'(signed'(derot_low[r][1])) + 28'sd8192;
-      total_q = (high_q <<< 7) + 28'(signed'(derot_low[r][2])) - 28'(signed'(derot_low[r][3])) + 28'sd8192;
-      result_column[24 * r +: 24] = {sat12(total_q >>> 14), sat12(total_i >>> 14)};
+      for (int o = 0; o < 2; o++) begin
+        row_t total;
+        total = derot_sum[r][o][0] + derot_sum[r][o][1];
+        result_column[24 * r + 12 * o +: 12] = sat12(14'(total >> 14));
+      end
     end
   end
 

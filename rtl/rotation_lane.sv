@@ -85,6 +85,69 @@ module rotation_lane (
     return 12'(shifted);
   endfunction
 
+  // Products are summed in carry-save form modulo 2^32, which holds c x - s y + 8192
+  localparam int SUM_BITS = 32;
+  localparam int MAX_ROWS = 15;
+
+  typedef logic [SUM_BITS-1:0] row_t;
+  typedef row_t [MAX_ROWS-1:0] rows_t;
+  typedef row_t [1:0]          pair_t;
+
+  // Partial products of m q for signed m and q, one row per bit of q, all of positive weight
+  // (Baugh-Wooley). The sum of the rows is m q - PRODUCT_OFFSET modulo 2^32.
+  localparam int   M_BITS = 16;
+  localparam int   Q_BITS = 15;
+  localparam row_t PRODUCT_OFFSET = row_t'((1 << (M_BITS - 1)) + (1 << (Q_BITS - 1)) - (1 << (M_BITS + Q_BITS - 1)));
+
+  function automatic rows_t product_rows(input logic [M_BITS-1:0] m, input logic [Q_BITS-1:0] q);
+    rows_t rows;
+    for (int j = 0; j < Q_BITS; j++) begin
+      rows[j] = '0;
+      for (int i = 0; i < M_BITS; i++) begin
+        if ((i == M_BITS - 1) != (j == Q_BITS - 1)) begin
+          rows[j][i + j] = !(m[i] && q[j]);
+        end else begin
+          rows[j][i + j] = m[i] && q[j];
+        end
+      end
+    end
+    return rows;
+  endfunction
+
+  // Reduce rows to a sum and a carry row with 3:2 compressors
+  function automatic pair_t compress(input rows_t rows, input int count);
+    int left;
+    left = count;
+    for (int level = 0; level < 6; level++) begin
+      if (left > 2) begin
+        rows_t next;
+        int kept;
+        next = '0;
+        kept = 0;
+        for (int k = 0; k < MAX_ROWS / 3; k++) begin
+          if (3 * k + 2 < left) begin
+            row_t a;
+            row_t b;
+            row_t c;
+            a = rows[3 * k];
+            b = rows[3 * k + 1];
+            c = rows[3 * k + 2];
+            next[kept] = a ^ b ^ c;
+            next[kept + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+            kept += 2;
+          end
+        end
+        for (int k = 3 * (left / 3); k < left; k++) begin
+          next[kept] = rows[k];
+          kept += 1;
+        end
+        rows = next;
+        left = kept;
+      end
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
   // Slot state
   logic [5:0]      slot_busy;
   logic [5:0][1:0] slot_nc;
@@ -95,6 +158,7 @@ module rotation_lane (
   logic [2:0]      admit_tag;
   logic [2:0]      claim_tag;
   logic [2:0]      turn;
+  logic [2:0]      next_turn;
   logic [1:0]      buffer_state;
 
   logic       turn_busy;
@@ -127,6 +191,7 @@ module rotation_lane (
   always_ff @(posedge clk) begin
     if (reset) begin
       turn         <= '0;
+      next_turn    <= 3'd1;
       slot_busy    <= '0;
       slot_nc      <= '0;
       slot_first   <= '0;
@@ -139,7 +204,8 @@ module rotation_lane (
       retire_nc    <= '0;
       retire_first <= 1'b0;
     end else begin
-      turn <= turn == 3'd5 ? 3'd0 : turn + 3'd1;
+      turn      <= next_turn;
+      next_turn <= next_turn == 3'd5 ? 3'd0 : next_turn + 3'd1;
 
       if (admit) begin
         slot_busy[admit_slot]  <= 1'b1;
@@ -227,6 +293,23 @@ module rotation_lane (
     assign slot_trig[s]   = trig;
   end
 
+  // Fetch the working column of the next turn a cycle ahead. Its last write-back landed two
+  // cycles before, and a slot admitted in the meantime starts from the identity instead.
+  logic             fetch_clk;
+  logic [3:0][31:0] fetched_column;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (slot_busy[next_turn]),
+    .reset       (reset),
+    .test_enable (test_mode),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetched_column <= slot_matrix[next_turn][slot_col[next_turn]];
+  end
+
   // Read the column and pick each unit's rows and angle
   logic [3:0][31:0]   read_column;
   logic [11:0][29:0]  read_trig;
@@ -237,7 +320,7 @@ module rotation_lane (
   logic [1:0]         read_l;
 
   always_comb begin
-    read_column = slot_matrix[turn][turn_col];
+    read_column = fetched_column;
     if (turn_step == first_step(turn_nc)) begin
       read_column = '0;
       read_column[turn_col] = 32'd16384;
@@ -338,7 +421,7 @@ module rotation_lane (
     r_row3  <= read_column[3];
   end
 
-  // Multiply 1: each 16 x 15 product as two partial products, with the angle split at bit 8
+  // Multiply 1: each 16 x 15 product in carry-save form
   logic                         m1_valid;
   logic                         m1_clk;
   logic [2:0]                   m1_slot;
@@ -347,8 +430,7 @@ module rotation_lane (
   logic                         m1_first;
   logic                         m1_last;
   logic [31:0]                  m1_row3;
-  logic [2:0][3:0][23:0]        m1_low;
-  logic [2:0][3:0][22:0]        m1_high;
+  pair_t [2:0][3:0]             m1_product;
 
   clock_gate u_m1_gate (
     .clk         (clk),
@@ -367,30 +449,14 @@ module rotation_lane (
     m1_last  <= r_last;
     m1_row3  <= r_row3;
     for (int k = 0; k < 3; k++) begin
-      logic signed [15:0] x;
-      logic signed [15:0] y;
-      logic signed [8:0]  cos_low;
-      logic signed [8:0]  sin_low;
-      logic signed [6:0]  cos_high;
-      logic signed [6:0]  sin_high;
-      x        = r_x[k];
-      y        = r_y[k];
-      cos_low  = {1'b0, r_cos[k][7:0]};
-      sin_low  = {1'b0, r_sin[k][7:0]};
-      cos_high = r_cos[k][14:8];
-      sin_high = r_sin[k][14:8];
-      m1_low[k][0]  <= 24'(cos_low * x);
-      m1_low[k][1]  <= 24'(sin_low * y);
-      m1_low[k][2]  <= 24'(sin_low * x);
-      m1_low[k][3]  <= 24'(cos_low * y);
-      m1_high[k][0] <= 23'(cos_high * x);
-      m1_high[k][1] <= 23'(sin_high * y);
-      m1_high[k][2] <= 23'(sin_high * x);
-      m1_high[k][3] <= 23'(cos_high * y);
+      m1_product[k][0] <= compress(product_rows(r_x[k], r_cos[k]), Q_BITS);
+      m1_product[k][1] <= compress(product_rows(r_y[k], r_sin[k]), Q_BITS);
+      m1_product[k][2] <= compress(product_rows(r_x[k], r_sin[k]), Q_BITS);
+      m1_product[k][3] <= compress(product_rows(r_y[k], r_cos[k]), Q_BITS);
     end
   end
 
-  // Multiply 2: join the partial products into c x - s y and s x + c y, with the rounding constant
+  // Multiply 2: c x - s y and s x + c y, with the rounding constant
   logic                    m2_valid;
   logic                    m2_clk;
   logic [2:0]              m2_slot;
@@ -410,6 +476,10 @@ module rotation_lane (
     .gated_clk   (m2_clk)
   );
 
+  // s y is subtracted as its inverted rows plus 2, which also cancels its offset
+  localparam row_t DIFFERENCE_OFFSET = row_t'(8192 + 2);
+  localparam row_t SUM_OFFSET        = row_t'(8192 + 2 * PRODUCT_OFFSET);
+
   always_ff @(posedge m2_clk) begin
     m2_slot  <= m1_slot;
     m2_col   <= m1_col;
@@ -418,12 +488,26 @@ module rotation_lane (
     m2_last  <= m1_last;
     m2_row3  <= m1_row3;
     for (int k = 0; k < 3; k++) begin
-      logic signed [31:0] product [4];
-      for (int p = 0; p < 4; p++) begin
-        product[p] = (32'(signed'(m1_high[k][p])) <<< 8) + 32'(signed'(m1_low[k][p]));
-      end
-      m2_x[k] <= product[0] - product[1] + 32'sd8192;
-      m2_y[k] <= product[2] + product[3] + 32'sd8192;
+      rows_t rows_x;
+      rows_t rows_y;
+      pair_t total_x;
+      pair_t total_y;
+      rows_x    = '0;
+      rows_x[0] = m1_product[k][0][0];
+      rows_x[1] = m1_product[k][0][1];
+      rows_x[2] = ~m1_product[k][1][0];
+      rows_x[3] = ~m1_product[k][1][1];
+      rows_x[4] = DIFFERENCE_OFFSET;
+      rows_y    = '0;
+      rows_y[0] = m1_product[k][2][0];
+      rows_y[1] = m1_product[k][2][1];
+      rows_y[2] = m1_product[k][3][0];
+      rows_y[3] = m1_product[k][3][1];
+      rows_y[4] = SUM_OFFSET;
+      total_x   = compress(rows_x, 5);
+      total_y   = compress(rows_y, 5);
+      m2_x[k] <= total_x[0] + total_x[1];
+      m2_y[k] <= total_y[0] + total_y[1];
     end
   end
 

@@ -17,16 +17,28 @@ module sram_256x128 (
 );
 
   // Select the BIST or the functional port
+  // The select is registered beside the macro, since one net from the BIST to all ten macros
+  // is too slow. Both ports are idle in the cycle before a BIST run issues its first access and
+  // in the cycle after its last, so the copy may follow the BIST a cycle late.
+  logic         bist_select_q;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
   logic [127:0] macro_wdata;
   logic [127:0] macro_rdata;
 
-  assign macro_ce    = bist_select ? bist_ce : ce;
-  assign macro_we    = bist_select ? bist_we : we;
-  assign macro_addr  = bist_select ? bist_addr : addr;
-  assign macro_wdata = bist_select ? bist_wdata : wdata;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bist_select_q <= 1'b0;
+    end else begin
+      bist_select_q <= bist_select;
+    end
+  end
+
+  assign macro_ce    = bist_select_q ? bist_ce : ce;
+  assign macro_we    = bist_select_q ? bist_we : we;
+  assign macro_addr  = bist_select_q ? bist_addr : addr;
+  assign macro_wdata = bist_select_q ? bist_wdata : wdata;
 
   // Clock the macro only on an access
   // The gate ignores reset and test mode. The macro holds no state to clear, and a clocked
@@ -53,24 +65,22 @@ module sram_256x128 (
     .ce_in   (macro_ce)
   );
 
-  // Register the read data the cycle after an access
-  logic         access_q;
+  // Register the read data every cycle
+  // The macro output changes only after an access, and readers take the word two cycles after
+  // their read, so the register needs no load enable.
   logic [127:0] rdata_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      access_q <= 1'b0;
-    end else begin
-      access_q <= macro_access;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (access_q) begin
-      rdata_q <= macro_rdata;
-    end
+    rdata_q <= macro_rdata;
   end
 
   assign rdata = rdata_q;
+
+  // Check that neither port is used while the select copy lags
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(bist_select_q != bist_select && (ce || bist_ce)));
+    end
+  end
 
 endmodule

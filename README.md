@@ -1,0 +1,68 @@
+# Triglav-BFD
+
+Triglav-BFD is the beamforming feedback decompressor of a Wi-Fi 7 access point. It takes each
+station's compressed beamforming report on a 128-bit stream, rebuilds the 4 x Nc steering
+matrix of every feedback group with Givens and diagonal-phase rotations, aligns the phase of
+each group to the one before, and interpolates a matrix for every data tone onto a 256-bit
+stream to the precoder. It is one flat ASAP7 block at 960 MHz with ten 256 x 128 SRAM macros,
+a register port on its own 250 MHz clock, and full scan on 16 chains shifted by four staggered
+clocks.
+
+![Placed layout](runs/images/place.png)
+
+The picture shows run `place-02` after detailed placement: the ten macros along the south
+edge, and the scan flops coloured by their shift phase (phase 0 west to phase 3 east).
+
+## Status
+
+The design is **not signed off**. The RTL, its reference model and testbench, the constraints
+for all four modes and the flow through placement are in place. Clock trees, routing, GDS and
+the full sign-off run are not done yet, so no timing, power, IR or layout figure below is a
+sign-off figure. Every open item is listed in `signoff/pending`.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | `make bench`, see below |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps | WNS see runs table (placement, estimated wires) | `place-03` |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | see runs table | `place-03` |
+| Synthesized cells (size check) | at most 150,000 | see runs table | `place-03` |
+| Utilization at floorplan | 53% | see runs table | `place-03` |
+| Outline | 3:2, long side north | 339 x 226 um core | `place-03` |
+| Scan chains | 16, lengths within 2% | 16 chains, see runs table | `place-03` |
+| Scan flops on one phase | at most 26% | see runs table | `place-03` |
+| SLVT share | at most 25% of instances | see runs table | `place-03` |
+| Hold buffers | under 8% of cell area | not measured (no clock tree yet) | |
+| Static IR drop | 2.4% func, 3% shift | not measured | |
+| Setup and hold in every mode at SS and FF | no violation | not measured (no routed layout) | |
+| BIST on the final netlist | passes | passes on RTL only | `make bench` |
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model check, sign-off lock, design, bench and mutants on the RTL, the flow through placement, the early sign-off on the placed database, and the floorplan and scan check |
+| `make bench` | sign-off lock, design and bench on the RTL (about a minute) |
+| `make cases` | regenerate `tests/cases` from the reference model |
+| `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
+| `make signoff` | not complete yet: the flow stops at placement |
+
+`build/` holds every result and is not committed. Make it a link to a folder under
+`/var/cache` if you want results to outlive the checkout.
+
+## Tools
+
+The project needs the tools of the machine image: Yosys with `read_slang`, OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3,
+and the `signoff` command, which is the project's sign-off. `.ci/run` checks for them and
+installs the Debian packages it uses.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/plan.rst` | the specification: units, arithmetic, internal interfaces, budgets, clocking, scan, floorplan, power |
+| `doc/interface.rst` | ports, registers, report and output formats, tone map, resets |
+| `doc/constraints.rst` | modes, clocks, port budgets and every timing exception with its reason |
+| `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `runs/` | the runs table and a record of each run that decided something |
+| `tb/README.rst` | the testbench runs |
