@@ -46,3 +46,8 @@ early: $(FLOW_RESULTS)/3_place.odb
 
 # Continuous integration
 ci: ci-function flow-place early flow-check
+
+# Full sign-off: the flow does not reach GDS yet, so this stops with an error
+signoff: flow-place
+	@echo "signoff: the flow stops at placement; clock tree, routing and GDS are not built yet"
+	@exit 1

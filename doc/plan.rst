@@ -416,6 +416,12 @@ By group 64 the lanes and the matrix store are past their fill. The small offset
 reach the output repeat every 6 x ``LANES`` groups and cancel over whole repeats. The last group of
 a report also carries the tones that run on to the end of its segment.
 
+The first beat of a group that opens a segment leaves a few cycles earlier than that of a group
+inside one, because it needs no group above it. The workload's tone map has segments of 64 groups,
+so the testbench ends the span on a group at the same place in its segment as group 64 (a multiple
+of 192 groups, the least common multiple of 12 and 64), inside the first report. Over groups 64 to
+448 it reads 18.0, and the decoder writes the matrix store at exactly 18 cycles per group.
+
 Recurrences
 -----------
 

@@ -44,11 +44,13 @@ gate's setup.
 Fix
 ---
 
-The alignment loop, which used 12 of its 18 cycles at ``LANES`` = 2, takes the registered column
-select and one more stage in the correlation and in the derotation. The interpolator computes
-its gate enables from registers one cycle earlier. Both changes keep every output bit, and the
-bench still reads 18 cycles per group. The lanes keep their five-stage loop, with the multiply
-stages rebalanced into the spare sixth cycle.
+The alignment's CORDIC is spread over nine stages of at most two iterations each, against five
+before. The lanes and the alignment sum their partial products in
+carry-save form (Baugh-Wooley rows and 3:2 compressors), so each multiply stage ends on a
+carry-save pair and only one carry-propagate add remains before the rounding. The lane fetches
+the working column of its next turn a cycle ahead. The interpolator computes its gate enables
+from registers. Every output bit is unchanged, and the bench still reads 18 cycles per group.
+``runs/03-retimed-placement.rst`` has the result.
 
 .. list-table::
    :header-rows: 1

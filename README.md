@@ -10,7 +10,7 @@ clocks.
 
 ![Placed layout](runs/images/place.png)
 
-The picture shows run `place-02` after detailed placement: the ten macros along the south
+The picture shows run `place-03` (commit 11351ad) after detailed placement: the ten macros along the south
 edge, and the scan flops coloured by their shift phase (phase 0 west to phase 3 east).
 
 ## Status
@@ -22,19 +22,20 @@ sign-off figure. Every open item is listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | `make bench`, see below |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps | WNS see runs table (placement, estimated wires) | `place-03` |
-| Placed instances | about 50,000 (estimate), ceiling 100,000 | see runs table | `place-03` |
-| Synthesized cells (size check) | at most 150,000 | see runs table | `place-03` |
-| Utilization at floorplan | 53% | see runs table | `place-03` |
-| Outline | 3:2, long side north | 339 x 226 um core | `place-03` |
-| Scan chains | 16, lengths within 2% | 16 chains, see runs table | `place-03` |
-| Scan flops on one phase | at most 26% | see runs table | `place-03` |
-| SLVT share | at most 25% of instances | see runs table | `place-03` |
+| Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 11351ad |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, placed WNS no worse than -52 ps | WNS -155.1 ps after detailed placement, before repair (estimated wires) | `place-03`, 11351ad |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | 163,576 | `place-03`, 11351ad |
+| Synthesized cells, buffers and ties aside | at most 150,000 | about 155,100 (165,868 in all) | `place-03`, 11351ad |
+| Utilization at floorplan | 53% | 50.9% | `place-03`, 11351ad |
+| Outline | 3:2, long side north | 339.3 x 226.3 um core, 1.500:1 | `place-03`, 11351ad |
+| Scan chains | 16, lengths within 2% | 16 chains of 1,642 to 1,643 flops | `place-03`, 11351ad |
+| Scan flops on one phase | at most 26% | 25.0% each | `place-03`, 11351ad |
+| SLVT share | at most 25% of instances | 3.7% (placement, before repair) | `place-03`, 11351ad |
+| Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | CI sign-off run, 11351ad |
 | Hold buffers | under 8% of cell area | not measured (no clock tree yet) | |
 | Static IR drop | 2.4% func, 3% shift | not measured | |
 | Setup and hold in every mode at SS and FF | no violation | not measured (no routed layout) | |
-| BIST on the final netlist | passes | passes on RTL only | `make bench` |
+| BIST on the final netlist | passes | passes on RTL only | bench `test=bist`, 11351ad |
 
 ## Using the repository
 
@@ -44,7 +45,7 @@ sign-off figure. Every open item is listed in `signoff/pending`.
 | `make bench` | sign-off lock, design and bench on the RTL (about a minute) |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make signoff` | not complete yet: the flow stops at placement |
+| `make signoff` | stops with an error for now: the flow ends at placement, before the clock tree, routing and GDS |
 
 `build/` holds every result and is not committed. Make it a link to a folder under
 `/var/cache` if you want results to outlive the checkout.
