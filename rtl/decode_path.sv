@@ -28,7 +28,7 @@ module decode_path #(
 );
 
   // cycles from a column entering the alignment to the next entry of that column
-  localparam int ALIGN_LOOP = 16;
+  localparam int ALIGN_LOOP = 17;
 
   // Dequantizer
   logic         group_valid;

@@ -23,7 +23,8 @@ module lane_scheduler #(
   input  logic [LANES-1:0][383:0] lane_retire_data,
   output logic [LANES-1:0]        lane_retire_release,
 
-  // alignment, with the column to be loaded into the entry register at the next edge
+  // alignment, with the column to be loaded into the entry register at the next edge, and the
+  // data's rows 2 and 3 moved down a cycle after it enters
   output logic                    align_load,
   output logic [1:0]              align_load_col,
   output logic                    align_valid,
@@ -89,11 +90,13 @@ module lane_scheduler #(
     end
   end
 
-  // Retirement in admission order, one column per cycle
+  // Retirement in admission order, one column every other cycle, because the alignment takes
+  // two rows of a column per cycle
   logic [LANE_BITS-1:0] retire_lane;
   logic                 retire_active;
+  logic                 retire_wait;
   logic [1:0]           retire_col;
-  logic [3:0][3:0]      column_wait;
+  logic [3:0][4:0]      column_wait;
   logic [3:0]           reserved;
   logic [1:0]           written;
   logic [1:0]           next_nc;
@@ -106,19 +109,20 @@ module lane_scheduler #(
 
   assign next_nc = lane_retire_nc[retire_lane];
 
-  // column c of the group enters c cycles after the start, so its wait may still be up to c
+  // column c of the group enters 2c cycles after the start, so its wait may still be up to 2c
   always_comb begin
     interlock_ok = 1'b1;
     for (int c = 0; c < 4; c++) begin
-      if (2'(c) <= next_nc && column_wait[c] > 4'(c)) begin
+      if (2'(c) <= next_nc && column_wait[c] > 5'(2 * c)) begin
         interlock_ok = 1'b0;
       end
     end
   end
 
   assign ring_ok      = {1'b0, store_free} > {7'd0, reserved};
-  assign retire_start = !retire_active && lane_retire_full[retire_lane] && interlock_ok && ring_ok;
-  assign emit         = retire_start || retire_active;
+  assign retire_start = !retire_active && !retire_wait && lane_retire_full[retire_lane] && interlock_ok
+                        && ring_ok;
+  assign emit         = retire_start || (retire_active && !retire_wait);
   assign emit_col     = retire_active ? retire_col : 2'd0;
   assign emit_last    = emit && emit_col == next_nc;
 
@@ -135,12 +139,14 @@ module lane_scheduler #(
     if (reset) begin
       retire_lane   <= '0;
       retire_active <= 1'b0;
+      retire_wait   <= 1'b0;
       retire_col    <= '0;
       column_wait   <= '0;
       reserved      <= '0;
       written       <= '0;
       align_valid   <= 1'b0;
     end else begin
+      retire_wait <= emit;
       if (emit_last) begin
         retire_active <= 1'b0;
         retire_lane   <= retire_lane == LAST_LANE ? '0 : retire_lane + 1'b1;
@@ -151,9 +157,9 @@ module lane_scheduler #(
 
       for (int c = 0; c < 4; c++) begin
         if (emit && emit_col == 2'(c)) begin
-          column_wait[c] <= 4'(ALIGN_LOOP - 1);
-        end else if (column_wait[c] != 4'd0) begin
-          column_wait[c] <= column_wait[c] - 4'd1;
+          column_wait[c] <= 5'(ALIGN_LOOP - 1);
+        end else if (column_wait[c] != 5'd0) begin
+          column_wait[c] <= column_wait[c] - 5'd1;
         end
       end
 
@@ -166,6 +172,7 @@ module lane_scheduler #(
 
   // Entry register of the alignment
   logic entry_clk;
+  logic data_clk;
 
   clock_gate u_entry_gate (
     .clk         (clk),
@@ -177,10 +184,27 @@ module lane_scheduler #(
 
   always_ff @(posedge entry_clk) begin
     align_col   <= emit_col;
-    align_data  <= lane_retire_data[retire_lane][96 * emit_col +: 96];
     align_first <= lane_retire_first[retire_lane];
     align_last  <= emit_col == next_nc;
     align_nc    <= next_nc;
+  end
+
+  // Move rows 2 and 3 down in the column's second cycle, so that the alignment always
+  // correlates the low half of align_data
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (emit || align_valid),
+    .reset       (reset),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (emit) begin
+      align_data <= lane_retire_data[retire_lane][96 * emit_col +: 96];
+    end else begin
+      align_data[47:0] <= align_data[95:48];
+    end
   end
 
   assign busy = retire_active || reserved != 4'd0;

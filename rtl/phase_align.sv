@@ -25,6 +25,9 @@ module phase_align (
   // one CORDIC iteration per stage, iterations 1 to 9
   localparam int CORDIC_STAGES = 9;
 
+  // |r_I| and |r_Q| are at most 2^25, and the CORDIC gain of 1.65 keeps x and y below 2^27
+  localparam int CORDIC_BITS = 28;
+
   // A[i] = floor(65536 atan(2^-i) / (2 pi) + 0.5)
   localparam logic signed [15:0] ATAN [12] = '{
     16'sd8192, 16'sd4836, 16'sd2555, 16'sd1297, 16'sd651, 16'sd326,
@@ -40,9 +43,9 @@ module phase_align (
   typedef row_t [1:0]           pair_t;
 
   typedef struct packed {
-    logic signed [29:0] x;
-    logic signed [29:0] y;
-    logic signed [15:0] z;
+    logic signed [CORDIC_BITS-1:0] x;
+    logic signed [CORDIC_BITS-1:0] y;
+    logic signed [15:0]            z;
   } cordic_t;
 
   // control that travels with a column
@@ -116,15 +119,16 @@ module phase_align (
 
   // The sign of y picks between adding and subtracting, and the carry for the subtraction
   // enters at a spare low bit, so that each step is one carry chain.
-  function automatic logic [29:0] add_or_subtract(input logic [29:0] a, input logic [29:0] b,
-                                                  input logic subtract);
-    return 30'(({a, 1'b1} + {b ^ {30{subtract}}, subtract}) >> 1);
+  function automatic logic [CORDIC_BITS-1:0] add_or_subtract(input logic [CORDIC_BITS-1:0] a,
+                                                             input logic [CORDIC_BITS-1:0] b,
+                                                             input logic subtract);
+    return CORDIC_BITS'(({a, 1'b1} + {b ^ {CORDIC_BITS{subtract}}, subtract}) >> 1);
   endfunction
 
   function automatic cordic_t cordic_iteration(input cordic_t state, input int i);
     cordic_t next;
     logic    negative;
-    negative = state.y[29];
+    negative = state.y[CORDIC_BITS-1];
     next.x   = add_or_subtract(state.x, state.y >>> i, negative);
     next.y   = add_or_subtract(state.y, state.x >>> i, !negative);
     next.z   = negative ? state.z - ATAN[i] : state.z + ATAN[i];
@@ -141,29 +145,38 @@ module phase_align (
     return 12'(value);
   endfunction
 
+  // A column enters every other cycle at most. The correlation and the derotation take its two
+  // halves, rows 0 and 1 then rows 2 and 3, on consecutive cycles.
+
   // Aligned columns of the group before, and the columns waiting to be derotated
   logic [3:0][95:0] aligned;
   logic [3:0][95:0] held;
   logic             result_valid;
+  logic             result_half;
   logic [1:0]       result_col;
-  logic [95:0]      result_column;
+  logic [47:0]      result_rows;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
-    logic        aligned_clk;
     logic        held_clk;
-    logic [95:0] aligned_column;
     logic [95:0] held_column;
 
-    clock_gate u_aligned_gate (
-      .clk         (clk),
-      .enable      (result_valid && result_col == 2'(c)),
-      .reset       (reset),
-      .test_enable (test_mode),
-      .gated_clk   (aligned_clk)
-    );
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic        aligned_clk;
+      logic [47:0] aligned_rows;
 
-    always_ff @(posedge aligned_clk) begin
-      aligned_column <= result_column;
+      clock_gate u_aligned_gate (
+        .clk         (clk),
+        .enable      (result_valid && result_col == 2'(c) && result_half == 1'(h)),
+        .reset       (reset),
+        .test_enable (test_mode),
+        .gated_clk   (aligned_clk)
+      );
+
+      always_ff @(posedge aligned_clk) begin
+        aligned_rows <= result_rows;
+      end
+
+      assign aligned[c][48 * h +: 48] = aligned_rows;
     end
 
     clock_gate u_held_gate (
@@ -178,41 +191,52 @@ module phase_align (
       held_column <= in_data;
     end
 
-    assign aligned[c] = aligned_column;
-    assign held[c]    = held_column;
+    assign held[c] = held_column;
   end
 
-  // Pick the reference column as the column is loaded, taking a result written in that cycle
+  // Pick the reference rows a cycle before each half is correlated, taking a result written in
+  // that cycle: rows 0 and 1 as the column is loaded, rows 2 and 3 as it enters
   logic        reference_clk;
-  logic [95:0] reference;
+  logic [47:0] reference;
 
   clock_gate u_reference_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || in_valid),
     .reset       (reset),
     .test_enable (test_mode),
     .gated_clk   (reference_clk)
   );
 
   always_ff @(posedge reference_clk) begin
-    if (result_valid && result_col == load_col) begin
-      reference <= result_column;
+    if (load) begin
+      if (result_valid && !result_half && result_col == load_col) begin
+        reference <= result_rows;
+      end else begin
+        reference <= aligned[load_col][47:0];
+      end
     end else begin
-      reference <= aligned[load_col];
+      if (result_valid && result_half && result_col == in_col) begin
+        reference <= result_rows;
+      end else begin
+        reference <= aligned[in_col][95:48];
+      end
     end
   end
 
-  // Correlate: conj(a) u of each row in carry-save form
+  // Correlate: conj(a) u of each row of the half in carry-save form, with the half in the low
+  // rows of in_data
+  logic                   in_second;
   logic                   corr_valid;
+  logic                   corr_half;
   logic                   corr_clk;
   tag_t                   corr_tag;
   logic                   corr_first;
-  pair_t [3:0]            corr_i;
-  pair_t [3:0]            corr_q;
+  pair_t [1:0]            corr_i;
+  pair_t [1:0]            corr_q;
 
   clock_gate u_corr_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid || in_second),
     .reset       (reset),
     .test_enable (test_mode),
     .gated_clk   (corr_clk)
@@ -221,9 +245,10 @@ module phase_align (
   // a_I u_Q - a_Q u_I is taken as a_I u_Q + (~a_Q) u_I + u_I, and the row of u_I has its sign
   // bit inverted, which leaves -2^11 for the offset
   always_ff @(posedge corr_clk) begin
+    corr_half  <= in_second;
     corr_tag   <= '{col: in_col, last: in_last, nc: in_nc};
     corr_first <= in_first;
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 2; r++) begin
       logic [11:0] a_i;
       logic [11:0] a_q;
       logic [11:0] u_i;
@@ -246,6 +271,24 @@ module phase_align (
     end
   end
 
+  // Keep the first half
+  logic        first_half_clk;
+  pair_t [1:0] first_half_i;
+  pair_t [1:0] first_half_q;
+
+  clock_gate u_first_half_gate (
+    .clk         (clk),
+    .enable      (corr_valid && !corr_half),
+    .reset       (reset),
+    .test_enable (test_mode),
+    .gated_clk   (first_half_clk)
+  );
+
+  always_ff @(posedge first_half_clk) begin
+    first_half_i <= corr_i;
+    first_half_q <= corr_q;
+  end
+
   // Sum the rows
   localparam row_t CORR_OFFSET_I = row_t'(8 * product_offset(12, 12, 1'b1));
   localparam row_t CORR_OFFSET_Q = row_t'(8 * product_offset(12, 12, 1'b1) - 4 * (1 << 11));
@@ -259,7 +302,7 @@ module phase_align (
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (corr_valid),
+    .enable      (corr_valid && corr_half),
     .reset       (reset),
     .test_enable (test_mode),
     .gated_clk   (sum_clk)
@@ -272,11 +315,15 @@ module phase_align (
     pair_t total_q;
     rows_i = '0;
     rows_q = '0;
-    for (int r = 0; r < 4; r++) begin
-      rows_i[2 * r]     = corr_i[r][0];
-      rows_i[2 * r + 1] = corr_i[r][1];
-      rows_q[2 * r]     = corr_q[r][0];
-      rows_q[2 * r + 1] = corr_q[r][1];
+    for (int r = 0; r < 2; r++) begin
+      rows_i[2 * r]     = first_half_i[r][0];
+      rows_i[2 * r + 1] = first_half_i[r][1];
+      rows_i[2 * r + 4] = corr_i[r][0];
+      rows_i[2 * r + 5] = corr_i[r][1];
+      rows_q[2 * r]     = first_half_q[r][0];
+      rows_q[2 * r + 1] = first_half_q[r][1];
+      rows_q[2 * r + 4] = corr_q[r][0];
+      rows_q[2 * r + 5] = corr_q[r][1];
     end
     rows_i[8] = CORR_OFFSET_I;
     rows_q[8] = CORR_OFFSET_Q;
@@ -291,16 +338,16 @@ module phase_align (
   // CORDIC: fold into the right half-plane and take iteration 0
   logic                   fold_neg;
   logic                   fold_y_positive;
-  logic signed [29:0]     fold_i;
-  logic signed [29:0]     fold_q;
-  logic signed [29:0]     fold_sum;
+  logic signed [27:0]     fold_i;
+  logic signed [27:0]     fold_q;
+  logic signed [27:0]     fold_sum;
   logic                   fold_zero;
 
   // with x0 = |r_I| and y0 = +-r_Q, x0 + y0 and x0 - y0 need one carry chain each
   assign fold_neg        = sum_i[27];
-  assign fold_i          = 30'(sum_i) ^ {30{fold_neg}};
-  assign fold_q          = 30'(sum_q) ^ {30{fold_neg}};
-  assign fold_sum        = fold_i + fold_q + 30'({fold_neg, 1'b0});
+  assign fold_i          = sum_i ^ {28{fold_neg}};
+  assign fold_q          = sum_q ^ {28{fold_neg}};
+  assign fold_sum        = fold_i + fold_q + 28'({fold_neg, 1'b0});
   assign fold_y_positive = fold_neg ? (sum_q[27] || sum_q == 28'sd0) : !sum_q[27];
 
   // The first group of a report is passed unchanged by forcing the angle to zero, because
@@ -385,9 +432,9 @@ module phase_align (
 
   // z + A[10] or z - A[10], then + A[11] or - A[11] and the rounding 32, with the last sign late
   assign last_state     = cordic_state[CORDIC_STAGES];
-  assign last_negative  = last_state.y[29];
-  assign final_negative = 1'(add_or_subtract(last_state.y, last_state.x >>> (CORDIC_STAGES + 1), !last_negative)
-                            >> 29);
+  assign last_negative  = last_state.y[CORDIC_BITS-1];
+  assign final_negative = 1'(add_or_subtract(last_state.y, last_state.x >>> (CORDIC_STAGES + 1),
+                                             !last_negative) >> (CORDIC_BITS - 1));
   assign z_up           = last_state.z + (last_negative ? 16'sd27 : 16'sd47);
   assign z_down         = last_state.z + (last_negative ? 16'sd17 : 16'sd37);
   assign z_rounding     = final_negative ? z_down : z_up;
@@ -409,22 +456,24 @@ module phase_align (
     angle_theta <= theta;
   end
 
-  // Look up the angle and pick the derotation operands by quadrant. With C and S from the table,
-  // the row's I and Q are each C x + S y, where (x, y) runs through (u_I, u_Q), (u_Q, -u_I),
-  // (-u_I, -u_Q) and (-u_Q, u_I): I takes the quadrant's pair and Q the next one. A negated
-  // operand is held inverted, and the missing C or S is added as a row.
+  // Look up the angle and pick the derotation operands of the half by quadrant. With C and S from
+  // the table, the row's I and Q are each C x + S y, where (x, y) runs through (u_I, u_Q),
+  // (u_Q, -u_I), (-u_I, -u_Q) and (-u_Q, u_I): I takes the quadrant's pair and Q the next one. A
+  // negated operand is held inverted, and the missing C or S is added as a row.
+  logic                   angle_second;
   logic                   trig_valid;
+  logic                   trig_half;
   logic                   trig_clk;
   tag_t                   trig_tag;
   logic [13:0]            trig_cosine;
   logic [13:0]            trig_sine;
-  logic [3:0][1:0][11:0]  trig_x;
-  logic [3:0][1:0][11:0]  trig_y;
+  logic [1:0][1:0][11:0]  trig_x;
+  logic [1:0][1:0][11:0]  trig_y;
   logic [1:0]             trig_negate_x;
   logic [1:0]             trig_negate_y;
   logic [13:0]            table_sine;
   logic [13:0]            table_cosine;
-  logic [95:0]            derot_column;
+  logic [47:0]            derot_rows;
 
   sine_table u_table (
     .index  (angle_theta[7:0]),
@@ -432,17 +481,18 @@ module phase_align (
     .cosine (table_cosine)
   );
 
-  assign derot_column = held[angle_tag.col];
+  assign derot_rows = held[angle_tag.col][48 * angle_second +: 48];
 
   clock_gate u_trig_gate (
     .clk         (clk),
-    .enable      (angle_valid),
+    .enable      (angle_valid || angle_second),
     .reset       (reset),
     .test_enable (test_mode),
     .gated_clk   (trig_clk)
   );
 
   always_ff @(posedge trig_clk) begin
+    trig_half   <= angle_second;
     trig_tag    <= angle_tag;
     trig_cosine <= table_cosine;
     trig_sine   <= table_sine;
@@ -455,11 +505,11 @@ module phase_align (
       negate_y = pair[1] ^ pair[0];
       trig_negate_x[o] <= negate_x;
       trig_negate_y[o] <= negate_y;
-      for (int r = 0; r < 4; r++) begin
+      for (int r = 0; r < 2; r++) begin
         logic [11:0] u_i;
         logic [11:0] u_q;
-        u_i = derot_column[24 * r +: 12];
-        u_q = derot_column[24 * r + 12 +: 12];
+        u_i = derot_rows[24 * r +: 12];
+        u_q = derot_rows[24 * r + 12 +: 12];
         trig_x[r][o] <= (pair[0] ? u_q : u_i) ^ {12{negate_x}};
         trig_y[r][o] <= (pair[0] ? u_i : u_q) ^ {12{negate_y}};
       end
@@ -470,9 +520,10 @@ module phase_align (
   localparam row_t DEROT_OFFSET = row_t'(2 * product_offset(14, 12, 1'b0) + 8192);
 
   logic                   derot_valid;
+  logic                   derot_half;
   logic                   derot_clk;
   tag_t                   derot_tag;
-  pair_t [3:0][1:0]       derot_sum;
+  pair_t [1:0][1:0]       derot_sum;
 
   clock_gate u_derot_gate (
     .clk         (clk),
@@ -483,8 +534,9 @@ module phase_align (
   );
 
   always_ff @(posedge derot_clk) begin
-    derot_tag <= trig_tag;
-    for (int r = 0; r < 4; r++) begin
+    derot_half <= trig_half;
+    derot_tag  <= trig_tag;
+    for (int r = 0; r < 2; r++) begin
       for (int o = 0; o < 2; o++) begin
         rows_t       rows;
         logic [13:0] cosine_row;
@@ -504,58 +556,66 @@ module phase_align (
 
   // Round to 12 bits and write back
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 2; r++) begin
       for (int o = 0; o < 2; o++) begin
         row_t total;
         total = derot_sum[r][o][0] + derot_sum[r][o][1];
-        result_column[24 * r + 12 * o +: 12] = sat12(14'(total >> 14));
+        result_rows[24 * r + 12 * o +: 12] = sat12(14'(total >> 14));
       end
     end
   end
 
   assign result_valid = derot_valid;
+  assign result_half  = derot_half;
   assign result_col   = derot_tag.col;
 
-  // Valid bits, and the columns in flight for the interlock check
+  // Valid bits, and the columns in flight for the interlock check. A column is no longer in
+  // flight once its first half is written back, because the second half is forwarded in time.
   logic [3:0] pending;
   logic [1:0] store_nc;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      in_second    <= 1'b0;
       corr_valid   <= 1'b0;
       sum_valid    <= 1'b0;
       cordic_valid <= '0;
       angle_valid  <= 1'b0;
+      angle_second <= 1'b0;
       trig_valid   <= 1'b0;
       derot_valid  <= 1'b0;
       store_wr_en  <= 1'b0;
       store_nc     <= '0;
       pending      <= '0;
     end else begin
-      corr_valid   <= in_valid;
-      sum_valid    <= corr_valid;
+      in_second    <= in_valid;
+      corr_valid   <= in_valid || in_second;
+      sum_valid    <= corr_valid && corr_half;
       cordic_valid <= {cordic_valid[CORDIC_STAGES - 1:0], sum_valid};
       angle_valid  <= cordic_valid[CORDIC_STAGES];
-      trig_valid   <= angle_valid;
+      angle_second <= angle_valid;
+      trig_valid   <= angle_valid || angle_second;
       derot_valid  <= trig_valid;
-      store_wr_en  <= derot_valid && derot_tag.last;
-      if (derot_valid && derot_tag.last) begin
+      store_wr_en  <= derot_valid && derot_half && derot_tag.last;
+      if (derot_valid && derot_half && derot_tag.last) begin
         store_nc <= derot_tag.nc;
       end
       for (int c = 0; c < 4; c++) begin
         if (in_valid && in_col == 2'(c)) begin
           pending[c] <= 1'b1;
-        end else if (derot_valid && derot_tag.col == 2'(c)) begin
+        end else if (derot_valid && !derot_half && derot_tag.col == 2'(c)) begin
           pending[c] <= 1'b0;
         end
       end
     end
   end
 
-  // A column must not enter before the same column of the group before has been written back
+  // A column must not enter before the same column of the group before has been written back,
+  // nor right after another column
   always_ff @(posedge clk) begin
     if (!reset && in_valid) begin
       assert (!pending[in_col]);
+      assert (!in_second);
     end
   end
 
@@ -567,7 +627,7 @@ module phase_align (
     aligned[0]
   };
 
-  assign busy = in_valid || corr_valid || sum_valid || |cordic_valid || angle_valid || trig_valid || derot_valid
-                || store_wr_en;
+  assign busy = in_valid || in_second || corr_valid || sum_valid || |cordic_valid || angle_valid
+                || angle_second || trig_valid || derot_valid || store_wr_en;
 
 endmodule

@@ -61,7 +61,7 @@ module rotation_lane (
     endcase
   endfunction
 
-  function automatic logic signed [15:0] round_sat16(input logic signed [31:0] sum);
+  function automatic logic signed [15:0] round_sat16(input logic signed [30:0] sum);
     logic signed [17:0] shifted;
     shifted = 18'(sum >>> 14);
     if (shifted > 18'sd32767) begin
@@ -85,22 +85,27 @@ module rotation_lane (
     return 12'(shifted);
   endfunction
 
-  // Products are summed in carry-save form modulo 2^32, which holds c x - s y + 8192
-  localparam int SUM_BITS = 32;
-  localparam int MAX_ROWS = 15;
+  // Products are summed in carry-save form modulo 2^31. With |(c, s)| at most 16385 and |(x, y)|
+  // at most 46341, c x - s y + 8192 stays below 2^30 in magnitude.
+  localparam int SUM_BITS = 31;
+  localparam int MAX_ROWS = 16;
 
   typedef logic [SUM_BITS-1:0] row_t;
   typedef row_t [MAX_ROWS-1:0] rows_t;
   typedef row_t [1:0]          pair_t;
 
   // Partial products of m q for signed m and q, one row per bit of q, all of positive weight
-  // (Baugh-Wooley). The sum of the rows is m q - PRODUCT_OFFSET modulo 2^32.
+  // (Baugh-Wooley), and a constant row. The sum of the rows is m q - PRODUCT_OFFSET + constant
+  // modulo 2^31.
   localparam int   M_BITS = 16;
   localparam int   Q_BITS = 15;
-  localparam row_t PRODUCT_OFFSET = row_t'((1 << (M_BITS - 1)) + (1 << (Q_BITS - 1)) - (1 << (M_BITS + Q_BITS - 1)));
+  localparam row_t PRODUCT_OFFSET = row_t'((1 << (M_BITS - 1)) + (1 << (Q_BITS - 1))
+                                           - (1 << (M_BITS + Q_BITS - 1)));
 
-  function automatic rows_t product_rows(input logic [M_BITS-1:0] m, input logic [Q_BITS-1:0] q);
+  function automatic rows_t product_rows(input logic [M_BITS-1:0] m, input logic [Q_BITS-1:0] q,
+                                         input row_t constant);
     rows_t rows;
+    rows[Q_BITS] = constant;
     for (int j = 0; j < Q_BITS; j++) begin
       rows[j] = '0;
       for (int i = 0; i < M_BITS; i++) begin
@@ -245,38 +250,43 @@ module rotation_lane (
   assign slot_free   = ~slot_busy;
   assign retire_full = buffer_state == BUFFER_FULL;
 
-  // Working matrix and angles, one clock gate each per slot
-  logic [3:0][3:0][31:0] slot_matrix [6];
-  logic [359:0]          slot_trig   [6];
-  logic [1:0]            a_col;
-  logic [2:0]            a_slot;
-  logic [3:0]            a_mask;
-  logic [3:0][31:0]      a_column;
+  // Working matrix, one clock gate for each element, so that a write needs no data multiplexer
+  logic [31:0]      slot_element [6][4][4];
+  logic [359:0]     slot_trig    [6];
+  logic [1:0]       a_col;
+  logic [2:0]       a_slot;
+  logic [3:0]       a_mask;
+  logic [3:0][31:0] a_column;
 
   for (genvar s = 0; s < 6; s++) begin : g_slot
-    logic                  matrix_clk;
-    logic                  trig_clk;
-    logic [3:0][3:0][31:0] matrix;
-    logic [359:0]          trig;
+    logic         slot_write;
+    logic         trig_clk;
+    logic [359:0] trig;
 
-    clock_gate u_matrix_gate (
-      .clk         (clk),
-      .enable      (a_valid && !a_final && a_slot == 3'(s)),
-      .reset       (reset),
-      .test_enable (test_mode),
-      .gated_clk   (matrix_clk)
-    );
+    assign slot_write = a_valid && !a_final && a_slot == 3'(s);
 
-    always_ff @(posedge matrix_clk) begin
-      for (int c = 0; c < 4; c++) begin
-        for (int r = 0; r < 4; r++) begin
-          if (a_col == 2'(c) && a_mask[r]) begin
-            matrix[c][r] <= a_column[r];
-          end
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      for (genvar r = 0; r < 4; r++) begin : g_row
+        logic        element_clk;
+        logic [31:0] element;
+
+        clock_gate u_element_gate (
+          .clk         (clk),
+          .enable      (slot_write && a_col == 2'(c) && a_mask[r]),
+          .reset       (reset),
+          .test_enable (test_mode),
+          .gated_clk   (element_clk)
+        );
+
+        always_ff @(posedge element_clk) begin
+          element <= a_column[r];
         end
+
+        assign slot_element[s][c][r] = element;
       end
     end
 
+    // Angles, loaded at admission
     clock_gate u_trig_gate (
       .clk         (clk),
       .enable      (admit && admit_slot == 3'(s)),
@@ -289,8 +299,7 @@ module rotation_lane (
       trig <= admit_trig;
     end
 
-    assign slot_matrix[s] = matrix;
-    assign slot_trig[s]   = trig;
+    assign slot_trig[s] = trig;
   end
 
   // Fetch the working column of the next turn a cycle ahead. Its last write-back landed two
@@ -307,7 +316,9 @@ module rotation_lane (
   );
 
   always_ff @(posedge fetch_clk) begin
-    fetched_column <= slot_matrix[next_turn][slot_col[next_turn]];
+    for (int r = 0; r < 4; r++) begin
+      fetched_column[r] <= slot_element[next_turn][slot_col[next_turn]][r];
+    end
   end
 
   // Read the column and pick each unit's rows and angle
@@ -440,7 +451,11 @@ module rotation_lane (
     .gated_clk   (m1_clk)
   );
 
-  // products in the order c x, s y, s x, c y
+  // Products in the order c x, s y, s x, c y. The constants of multiply 2 ride on c x and s x: s y
+  // is subtracted there as its inverted rows plus 2, which also cancels its offset.
+  localparam row_t DIFFERENCE_OFFSET = row_t'(8192 + 2);
+  localparam row_t SUM_OFFSET        = row_t'(8192 + 2 * PRODUCT_OFFSET);
+
   always_ff @(posedge m1_clk) begin
     m1_slot  <= r_slot;
     m1_col   <= r_col;
@@ -449,10 +464,10 @@ module rotation_lane (
     m1_last  <= r_last;
     m1_row3  <= r_row3;
     for (int k = 0; k < 3; k++) begin
-      m1_product[k][0] <= compress(product_rows(r_x[k], r_cos[k]), Q_BITS);
-      m1_product[k][1] <= compress(product_rows(r_y[k], r_sin[k]), Q_BITS);
-      m1_product[k][2] <= compress(product_rows(r_x[k], r_sin[k]), Q_BITS);
-      m1_product[k][3] <= compress(product_rows(r_y[k], r_cos[k]), Q_BITS);
+      m1_product[k][0] <= compress(product_rows(r_x[k], r_cos[k], DIFFERENCE_OFFSET), Q_BITS + 1);
+      m1_product[k][1] <= compress(product_rows(r_y[k], r_sin[k], '0), Q_BITS);
+      m1_product[k][2] <= compress(product_rows(r_x[k], r_sin[k], SUM_OFFSET), Q_BITS + 1);
+      m1_product[k][3] <= compress(product_rows(r_y[k], r_cos[k], '0), Q_BITS);
     end
   end
 
@@ -465,8 +480,8 @@ module rotation_lane (
   logic                    m2_first;
   logic                    m2_last;
   logic [31:0]             m2_row3;
-  logic [2:0][31:0]        m2_x;
-  logic [2:0][31:0]        m2_y;
+  logic [2:0][30:0]        m2_x;
+  logic [2:0][30:0]        m2_y;
 
   clock_gate u_m2_gate (
     .clk         (clk),
@@ -475,10 +490,6 @@ module rotation_lane (
     .test_enable (test_mode),
     .gated_clk   (m2_clk)
   );
-
-  // s y is subtracted as its inverted rows plus 2, which also cancels its offset
-  localparam row_t DIFFERENCE_OFFSET = row_t'(8192 + 2);
-  localparam row_t SUM_OFFSET        = row_t'(8192 + 2 * PRODUCT_OFFSET);
 
   always_ff @(posedge m2_clk) begin
     m2_slot  <= m1_slot;
@@ -497,15 +508,13 @@ module rotation_lane (
       rows_x[1] = m1_product[k][0][1];
       rows_x[2] = ~m1_product[k][1][0];
       rows_x[3] = ~m1_product[k][1][1];
-      rows_x[4] = DIFFERENCE_OFFSET;
       rows_y    = '0;
       rows_y[0] = m1_product[k][2][0];
       rows_y[1] = m1_product[k][2][1];
       rows_y[2] = m1_product[k][3][0];
       rows_y[3] = m1_product[k][3][1];
-      rows_y[4] = SUM_OFFSET;
-      total_x   = compress(rows_x, 5);
-      total_y   = compress(rows_y, 5);
+      total_x   = compress(rows_x, 4);
+      total_y   = compress(rows_y, 4);
       m2_x[k] <= total_x[0] + total_x[1];
       m2_y[k] <= total_y[0] + total_y[1];
     end
