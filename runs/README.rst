@@ -56,3 +56,15 @@ and routing. A record of each run that decided something is beside this table.
      - not run
      - 24,773
      - ``03-retimed-placement.rst``
+   * - ``synth-04``
+     - 3f7b1e2
+     - synthesis
+     - 144,026
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``04-retimed-decode-synthesis.rst``

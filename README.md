@@ -23,9 +23,9 @@ sign-off figure. Every open item is listed in `signoff/pending`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 11351ad |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, placed WNS no worse than -52 ps | WNS -155.1 ps after detailed placement, before repair (estimated wires) | `place-03`, 11351ad |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, placed WNS no worse than -52 ps | WNS -155.1 ps after detailed placement, before repair (estimated wires); the retimed decode path of 3f7b1e2 is not placed yet | `place-03`, 11351ad |
 | Placed instances | about 50,000 (estimate), ceiling 100,000 | 163,576 | `place-03`, 11351ad |
-| Synthesized cells, buffers and ties aside | at most 150,000 | about 155,100 (165,868 in all) | `place-03`, 11351ad |
+| Synthesized cells, buffers and ties aside | at most 150,000 | about 135,100 (144,026 in all), size check passes | `synth-04`, 3f7b1e2 |
 | Utilization at floorplan | 53% | 50.9% | `place-03`, 11351ad |
 | Outline | 3:2, long side north | 339.3 x 226.3 um core, 1.500:1 | `place-03`, 11351ad |
 | Scan chains | 16, lengths within 2% | 16 chains of 1,642 to 1,643 flops | `place-03`, 11351ad |
