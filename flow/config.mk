@@ -47,11 +47,12 @@ export SYNTH_MEMORY_MAX_BITS = 65536
 
 # Floorplan
 # Core of 3:2, long side north, for 53% of cells, taps and macros at the
-# floorplan: synthesis gives 24,546 um2 of cells, the scan swap adds 1,808
-# (24,800 flops at 0.073 um2 each), taps about 280 and the macros 14,045, so
-# the core is 40,679 / 0.53 = 76,750 um2, or 6,284 sites by 838 rows.
-export DIE_AREA  = 0 0 343.656 230.580
-export CORE_AREA = 2.160 2.160 341.496 228.420
+# floorplan: after the scan swap and the floorplan's sizing the cells took
+# 23,839 um2, taps 269 and the macros 14,045, so the core is
+# 38,153 / 0.53 = 71,990 um2, or nearly 6,086 sites by 811 rows. Derive it
+# again from 2_floorplan.odb at RTL freeze.
+export DIE_AREA  = 0 0 332.964 223.290
+export CORE_AREA = 2.160 2.160 330.804 221.130
 export PRE_FLOORPLAN_TCL   = $(TRIGLAV_FLOW)/keep_clock_muxes.tcl
 export POST_FLOORPLAN_TCL  = $(TRIGLAV_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS      = $(TRIGLAV_FLOW)/pins.tcl
