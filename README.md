@@ -27,7 +27,7 @@ sign-off figure. Every open item is listed in `signoff/pending`.
 | Placed instances | about 50,000 (estimate), ceiling 100,000 | 163,576 | `place-03`, 11351ad |
 | Synthesized cells, buffers and ties aside | at most 150,000 | about 135,100 (144,026 in all), size check passes | `synth-04`, 3f7b1e2 |
 | Utilization at floorplan | 53% | 50.9% | `place-03`, 11351ad |
-| Outline | 3:2, long side north | 339.3 x 226.3 um core, 1.500:1 | `place-03`, 11351ad |
+| Outline | 3:2, long side north | 339.3 x 226.3 um core, 1.500:1 (commit 175e8db resizes it to 328.6 x 219.0 um for the smaller netlist; not yet placed by a recorded run) | `place-03`, 11351ad |
 | Scan chains | 16, lengths within 2% | 16 chains of 1,642 to 1,643 flops | `place-03`, 11351ad |
 | Scan flops on one phase | at most 26% | 25.0% each | `place-03`, 11351ad |
 | SLVT share | at most 25% of instances | 3.7% (placement, before repair) | `place-03`, 11351ad |
