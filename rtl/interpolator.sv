@@ -180,10 +180,14 @@ module interpolator (
     end
   end
 
+  // Emit a tone while d1 to d3 hold fewer than three, which d1 can then always pass on
+  // The emit comes from registers, so the tone counters stay off the issue logic. A full
+  // pipeline waits a cycle, which still moves three tones in four cycles against the
+  // output's two in three.
   logic tone_emit;
   logic tone_end;
 
-  assign tone_emit = phase_q == TONES && d1_ready;
+  assign tone_emit = phase_q == TONES && !(d1_valid_q && d2_valid_q && d3_valid_q);
   assign tone_end  = tone_q == tone_last_q;
 
   always_ff @(posedge clk) begin
@@ -346,12 +350,15 @@ module interpolator (
   end
 
   // Stage d3: wait for the groups and the SNR words
+  // The issue logic reads its own flag for the upper group, because the weight drives every
+  // select of the interpolation.
   logic        d3_valid_q;
   logic [12:0] d3_tone_q;
   logic [9:0]  d3_ring_q;
   logic [15:2] d3_snr_bit_q;
   logic        d3_straddle_q;
   logic [3:0]  d3_weight_q;
+  logic        d3_upper_q;
   logic        d3_last_q;
 
   assign d3_ready = !d3_valid_q || d3_fire;
@@ -371,6 +378,7 @@ module interpolator (
       d3_snr_bit_q  <= d2_snr_bit_q[15:2];
       d3_straddle_q <= {1'b0, d2_snr_bit_q[6:0]} + {3'b000, nc_q, 2'b00} > 8'd128;
       d3_weight_q   <= d2_weight_q;
+      d3_upper_q    <= d2_weight_q != 4'd0;
       d3_last_q     <= d2_last_q;
     end
   end
@@ -616,7 +624,7 @@ module interpolator (
   logic snr_ready;
 
   assign group_ready = window_valid_q[0] && !ring_ahead
-                       && (d3_weight_q == 4'd0 || window_valid_q[1]);
+                       && (!d3_upper_q || window_valid_q[1]);
   assign snr_ready   = !mu_q || (snr_valid_q[0] && !word_ahead
                                  && (!d3_straddle_q || snr_valid_q[1]));
   assign d3_fire     = d3_valid_q && group_ready && snr_ready && x1_ready;
@@ -877,6 +885,7 @@ module interpolator (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (!(tone_emit && !d1_ready));
       assert (!(window_push && window_valid_q[2] && !window_pop));
       assert (!(snr_push && snr_valid_q[1] && !snr_pop));
       assert (!(snr_init && (snr_pending_q != 2'b00)));

@@ -67,6 +67,7 @@ module matrix_store (
   logic [5:0]        macro_ce;
   logic [5:0]        macro_we;
   logic [5:0][7:0]   macro_addr;
+  logic [5:0][127:0] macro_wdata;
   logic [5:0][127:0] macro_rdata;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
@@ -77,6 +78,10 @@ module matrix_store (
       assign macro_ce[3 * half + word]   = write_hit[half] | read_hit[half];
       assign macro_we[3 * half + word]   = write_hit[half];
       assign macro_addr[3 * half + word] = write_hit[half] ? wr_count_q[7:0] : store_rd_slot[7:0];
+
+      // Merge the BIST's write data by the store write, which never meets a BIST run
+      assign macro_wdata[3 * half + word] = store_wr_en ? store_wr_data[128 * word +: 128]
+                                                        : bist_wdata[3 * half + word];
     end
   end
 
@@ -87,13 +92,12 @@ module matrix_store (
     .ce          (macro_ce[0]),
     .we          (macro_we[0]),
     .addr        (macro_addr[0]),
-    .wdata       (store_wr_data[127:0]),
+    .wdata       (macro_wdata[0]),
     .rdata       (macro_rdata[0]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[0]),
     .bist_we     (bist_we[0]),
-    .bist_addr   (bist_addr[0]),
-    .bist_wdata  (bist_wdata[0])
+    .bist_addr   (bist_addr[0])
   );
 
   sram_256x128 u_ram_1 (
@@ -103,13 +107,12 @@ module matrix_store (
     .ce          (macro_ce[1]),
     .we          (macro_we[1]),
     .addr        (macro_addr[1]),
-    .wdata       (store_wr_data[255:128]),
+    .wdata       (macro_wdata[1]),
     .rdata       (macro_rdata[1]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[1]),
     .bist_we     (bist_we[1]),
-    .bist_addr   (bist_addr[1]),
-    .bist_wdata  (bist_wdata[1])
+    .bist_addr   (bist_addr[1])
   );
 
   sram_256x128 u_ram_2 (
@@ -119,13 +122,12 @@ module matrix_store (
     .ce          (macro_ce[2]),
     .we          (macro_we[2]),
     .addr        (macro_addr[2]),
-    .wdata       (store_wr_data[383:256]),
+    .wdata       (macro_wdata[2]),
     .rdata       (macro_rdata[2]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[2]),
     .bist_we     (bist_we[2]),
-    .bist_addr   (bist_addr[2]),
-    .bist_wdata  (bist_wdata[2])
+    .bist_addr   (bist_addr[2])
   );
 
   sram_256x128 u_ram_3 (
@@ -135,13 +137,12 @@ module matrix_store (
     .ce          (macro_ce[3]),
     .we          (macro_we[3]),
     .addr        (macro_addr[3]),
-    .wdata       (store_wr_data[127:0]),
+    .wdata       (macro_wdata[3]),
     .rdata       (macro_rdata[3]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[3]),
     .bist_we     (bist_we[3]),
-    .bist_addr   (bist_addr[3]),
-    .bist_wdata  (bist_wdata[3])
+    .bist_addr   (bist_addr[3])
   );
 
   sram_256x128 u_ram_4 (
@@ -151,13 +152,12 @@ module matrix_store (
     .ce          (macro_ce[4]),
     .we          (macro_we[4]),
     .addr        (macro_addr[4]),
-    .wdata       (store_wr_data[255:128]),
+    .wdata       (macro_wdata[4]),
     .rdata       (macro_rdata[4]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[4]),
     .bist_we     (bist_we[4]),
-    .bist_addr   (bist_addr[4]),
-    .bist_wdata  (bist_wdata[4])
+    .bist_addr   (bist_addr[4])
   );
 
   sram_256x128 u_ram_5 (
@@ -167,13 +167,12 @@ module matrix_store (
     .ce          (macro_ce[5]),
     .we          (macro_we[5]),
     .addr        (macro_addr[5]),
-    .wdata       (store_wr_data[383:256]),
+    .wdata       (macro_wdata[5]),
     .rdata       (macro_rdata[5]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[5]),
     .bist_we     (bist_we[5]),
-    .bist_addr   (bist_addr[5]),
-    .bist_wdata  (bist_wdata[5])
+    .bist_addr   (bist_addr[5])
   );
 
   assign bist_rdata = macro_rdata;

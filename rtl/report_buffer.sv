@@ -184,6 +184,7 @@ module report_buffer (
   logic [3:0]        macro_ce;
   logic [3:0]        macro_we;
   logic [3:0][7:0]   macro_addr;
+  logic [3:0][127:0] macro_wdata;
   logic [3:0][127:0] macro_rdata;
 
   for (genvar macro = 0; macro < 4; macro++) begin : g_port
@@ -199,6 +200,9 @@ module report_buffer (
     assign macro_addr[macro] = fill_hit[macro] ? fill_wr_addr[7:0]
                              : dq_hit[macro]   ? dq_rd_addr[7:0]
                              : snr_rd_addr[7:0];
+
+    // Merge the BIST's write data by the ingest write, which never meets a BIST run
+    assign macro_wdata[macro] = fill_wr_en ? fill_wr_data : bist_wdata[macro];
   end
 
   sram_256x128 u_ram_0 (
@@ -208,13 +212,12 @@ module report_buffer (
     .ce          (macro_ce[0]),
     .we          (macro_we[0]),
     .addr        (macro_addr[0]),
-    .wdata       (fill_wr_data),
+    .wdata       (macro_wdata[0]),
     .rdata       (macro_rdata[0]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[0]),
     .bist_we     (bist_we[0]),
-    .bist_addr   (bist_addr[0]),
-    .bist_wdata  (bist_wdata[0])
+    .bist_addr   (bist_addr[0])
   );
 
   sram_256x128 u_ram_1 (
@@ -224,13 +227,12 @@ module report_buffer (
     .ce          (macro_ce[1]),
     .we          (macro_we[1]),
     .addr        (macro_addr[1]),
-    .wdata       (fill_wr_data),
+    .wdata       (macro_wdata[1]),
     .rdata       (macro_rdata[1]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[1]),
     .bist_we     (bist_we[1]),
-    .bist_addr   (bist_addr[1]),
-    .bist_wdata  (bist_wdata[1])
+    .bist_addr   (bist_addr[1])
   );
 
   sram_256x128 u_ram_2 (
@@ -240,13 +242,12 @@ module report_buffer (
     .ce          (macro_ce[2]),
     .we          (macro_we[2]),
     .addr        (macro_addr[2]),
-    .wdata       (fill_wr_data),
+    .wdata       (macro_wdata[2]),
     .rdata       (macro_rdata[2]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[2]),
     .bist_we     (bist_we[2]),
-    .bist_addr   (bist_addr[2]),
-    .bist_wdata  (bist_wdata[2])
+    .bist_addr   (bist_addr[2])
   );
 
   sram_256x128 u_ram_3 (
@@ -256,13 +257,12 @@ module report_buffer (
     .ce          (macro_ce[3]),
     .we          (macro_we[3]),
     .addr        (macro_addr[3]),
-    .wdata       (fill_wr_data),
+    .wdata       (macro_wdata[3]),
     .rdata       (macro_rdata[3]),
     .bist_select (bist_select),
     .bist_ce     (bist_ce[3]),
     .bist_we     (bist_we[3]),
-    .bist_addr   (bist_addr[3]),
-    .bist_wdata  (bist_wdata[3])
+    .bist_addr   (bist_addr[3])
   );
 
   assign bist_rdata = macro_rdata;

@@ -12,33 +12,20 @@ module sram_256x128 (
   input  logic         bist_select,
   input  logic         bist_ce,
   input  logic         bist_we,
-  input  logic [7:0]   bist_addr,
-  input  logic [127:0] bist_wdata
+  input  logic [7:0]   bist_addr
 );
 
   // Select the BIST or the functional port
-  // The select is registered beside the macro, since one net from the BIST to all ten macros
-  // is too slow. Both ports are idle in the cycle before a BIST run issues its first access and
-  // in the cycle after its last, so the copy may follow the BIST a cycle late.
-  logic         bist_select_q;
+  // The BIST's write data comes in on wdata, merged by the unit under its own write enable, so
+  // the BIST select reaches only the controls and the address of the ten macros.
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
-  logic [127:0] macro_wdata;
   logic [127:0] macro_rdata;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      bist_select_q <= 1'b0;
-    end else begin
-      bist_select_q <= bist_select;
-    end
-  end
-
-  assign macro_ce    = bist_select_q ? bist_ce : ce;
-  assign macro_we    = bist_select_q ? bist_we : we;
-  assign macro_addr  = bist_select_q ? bist_addr : addr;
-  assign macro_wdata = bist_select_q ? bist_wdata : wdata;
+  assign macro_ce   = bist_select ? bist_ce : ce;
+  assign macro_we   = bist_select ? bist_we : we;
+  assign macro_addr = bist_select ? bist_addr : addr;
 
   // Clock the macro only on an access
   // The gate ignores reset and test mode. The macro holds no state to clear, and a clocked
@@ -60,7 +47,7 @@ module sram_256x128 (
     .rd_out  (macro_rdata),
     .addr_in (macro_addr),
     .we_in   (macro_we),
-    .wd_in   (macro_wdata),
+    .wd_in   (wdata),
     .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
@@ -76,10 +63,10 @@ module sram_256x128 (
 
   assign rdata = rdata_q;
 
-  // Check that neither port is used while the select copy lags
+  // Check that the functional port is idle while the BIST runs
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(bist_select_q != bist_select && (ce || bist_ce)));
+      assert (!(bist_select && ce));
     end
   end
 
