@@ -6,6 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/carry_add.sv",
     "rtl/sram_256x128.sv",
     "rtl/handshake_sender.sv",
     "rtl/handshake_receiver.sv",

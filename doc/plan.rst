@@ -36,7 +36,7 @@ Units
      - 4 to 36 column steps in one of six slots
    * - Phase alignment
      - ``phase_align``
-     - correlate, CORDIC angle, derotate, one column per cycle
+     - correlate, CORDIC angle, derotate, one column every other cycle
    * - Matrix store
      - ``matrix_store``
      - ring of 512 group slots, one write and one read per group
@@ -52,7 +52,10 @@ Units
 
 Shared cells sit behind wrappers: ``sram_256x128`` (macro, BIST multiplexer, read register and
 clock gate), ``clock_gate``, ``clock_mux``, ``reset_sync`` and ``sync_bit``. Common types are in
-``triglav_pkg``.
+``triglav_pkg``. The final carry-propagate additions of the lanes and the alignment are instances
+of ``carry_add``, which synthesis keeps as a module of its own. Mapped inside the flattened block,
+such an adder was turned into a ripple chain of majority gates that missed the clock by 162 ps
+after placement, because the mapper recovers area on every path shorter than the block's longest.
 
 Arithmetic
 ----------
@@ -348,7 +351,7 @@ Unit             Cycles per group  Basis
 Ingest           0.9               449 beats carry 512 groups
 Dequantizer      12                12 lookups, with the next group's two word reads overlapped
 Rotation lanes   18                36 column steps over two lanes
-Phase alignment  12                its loop, given under Recurrences
+Phase alignment  17                its loop, given under Recurrences
 Matrix stream    6                 four tones at two tones every three cycles
 ===============  ================  =============================================================
 
@@ -356,11 +359,11 @@ The lanes set the interval at 18 cycles, the target. At Ng = 16 a group covers 1
 take 24 cycles on the matrix stream, so Ng = 16 reports are output-bound at 24 cycles per group
 whatever the buffering.
 
-The alignment takes the columns of a group on consecutive cycles, but column c of a group can
+The alignment takes a column every other cycle, two rows a cycle, but column c of a group can
 enter only after column c of the group before has been written back. Its rate is one group per
-loop latency for any Nc. The loop must close within 18 cycles at ``LANES`` = 2 and is planned at
-12, so at Ng = 4 a report runs at 12 cycles per group for Nc = 1 and 2, and at the lanes' 13.5
-for Nc = 3.
+loop latency for any Nc. The loop must close within 18 cycles at ``LANES`` = 2 and closes in 17,
+so at Ng = 4 a report runs at 17 cycles per group for Nc = 1 to 3 and at the lanes' 18 for
+Nc = 4.
 
 Retirement
 ~~~~~~~~~~
@@ -370,8 +373,8 @@ its six slots are all in use. The last step of each column writes its result, re
 into the lane's retire buffer, which holds one group. A slot claims the retire buffer before its
 last step, in admission order, so that a younger group never holds it while an older group of the
 lane still has work. A slot that cannot claim it holds its last step. The retire path takes whole
-groups in admission order, one column per cycle, and starts a group only when the alignment has
-written back the same column of the group before.
+groups in admission order, one column every other cycle, and starts a group only when the
+alignment has written back the same column of the group before.
 
 Changing Nc between reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,16 +390,15 @@ the alignment takes them, so they fill up, with twelve groups held at their last
 the retire buffers. The first 4x4 group gets the next slot to free, and 13 waiting 4x1 groups are
 then ahead of it. With T the 4x1 group interval, the 4x4 group
 could enter the alignment 14 T cycles later, but it needs 216 cycles in its slot. The alignment
-therefore loses max(0, 216 - 14 T) cycles once, and 4x4 groups then follow every 18 cycles. A 4x3
-report keeps its lanes busy but not backed up, so at its switch only the twelve groups in the
-slots are ahead, and the loss is 216 - 12 x 13.5 cycles.
+therefore loses max(0, 216 - 14 T) cycles once, and 4x4 groups then follow every 18 cycles. The
+alignment sets T at 17 cycles for Nc = 1 to 3, so 4x2 and 4x3 reports back up the same way, and
+14 x 17 = 238 cycles cover the 216.
 
 =====================  =========================  ===================================================
 Sequence               Interval before (cycles)   Loss at the switch (cycles)
 =====================  =========================  ===================================================
 4x4, then any smaller  18                         none
-4x1 or 4x2, then 4x4   12                         48, about 0.5% of a 512-group report
-4x3, then 4x4          13.5                       54
+4x1 to 4x3, then 4x4   17                         none, since 14 x 17 exceeds 216
 =====================  =========================  ===================================================
 
 A 4x1 report of fewer than 13 groups hides less of the 216 cycles.
@@ -451,29 +453,32 @@ Alignment loop
 
 Column c of a group is correlated with the aligned column c of the group before. The loop runs
 from that aligned column through the whole alignment to the write-back of the new aligned column,
-and it must close within the group interval, 18 cycles at ``LANES`` = 2 and 12 at ``LANES`` = 3.
+and it must close within the group interval, 18 cycles at ``LANES`` = 2. A column passes as two
+halves, rows 0 and 1 and then rows 2 and 3, on consecutive cycles, and every sum is kept in
+carry-save form until the CORDIC needs its sign.
 
-============================================================  ======
-Stage                                                         Cycles
-============================================================  ======
-Correlation products, as partial sums per row                 1
-Sum over the four rows                                        1
-CORDIC sign fold with iteration 0                             1
-CORDIC iterations 1 to 10, two per cycle                      5
-Iteration 11, rounding of theta and sine table lookup         1
-Quadrant fold to signed cosine and sine                       1
-Derotation products, as partial sums per row                  1
-Rounding to 12 bits and write-back of the aligned column      1
-Total                                                         12
-============================================================  ======
+==================================================================  ======
+Stage                                                               Cycles
+==================================================================  ======
+Correlation products of rows 0 and 1                                1
+Correlation products of rows 2 and 3                                1
+Sum over the four rows                                              1
+CORDIC half-plane fold with iteration 0                             1
+CORDIC iterations 1 to 9, one per cycle                             9
+Iterations 10 and 11 and rounding of theta                          1
+Sine table lookup and choice of the derotation operands             1
+Derotation products of rows 0 and 1                                 1
+Rounding to 12 bits and write-back of rows 0 and 1                  1
+Total                                                               17
+==================================================================  ======
 
-At ``LANES`` = 2 the loop has six cycles to spare, and at ``LANES`` = 3 none. The correlation and
-derotation stages each hold a multiply-add in one cycle and are the first to check in synthesis.
-At ``LANES`` = 2 a stage that does not fit can be split while the loop stays within 18. If the loop
-cannot close, the fallback correlates each column with the unaligned column of the group before
-and accumulates the angle per column, which leaves only a 10-bit addition in the loop. It matches
-the defined alignment only up to rounding, so the Arithmetic section and the reference model would
-change first.
+Rows 2 and 3 are written back a cycle later and forwarded to the next group's correlation, which
+reads them a cycle after rows 0 and 1, so the loop closes at the first half. At ``LANES`` = 2 it
+has one cycle to spare. At ``LANES`` = 3 the lanes would allow 12 cycles per group, so the
+alignment would hold such a block at 17. If the loop had to close faster, the fallback would
+correlate each column with the unaligned column of the group before and accumulate the angle per
+column, which leaves only a 10-bit addition in the loop. It matches the defined alignment only up
+to rounding, so the Arithmetic section and the reference model would change first.
 
 Timing budgets
 --------------

@@ -555,12 +555,25 @@ module phase_align (
   end
 
   // Round to 12 bits and write back
+  logic [1:0][1:0][SUM_BITS-1:14] derot_total;
+
+  for (genvar r = 0; r < 2; r++) begin : g_round_row
+    for (genvar o = 0; o < 2; o++) begin : g_round_part
+      carry_add #(
+        .WIDTH (SUM_BITS),
+        .LOW   (14)
+      ) u_round_add (
+        .a   (derot_sum[r][o][0]),
+        .b   (derot_sum[r][o][1]),
+        .sum (derot_total[r][o])
+      );
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int o = 0; o < 2; o++) begin
-        row_t total;
-        total = derot_sum[r][o][0] + derot_sum[r][o][1];
-        result_rows[24 * r + 12 * o +: 12] = sat12(14'(total >> 14));
+        result_rows[24 * r + 12 * o +: 12] = sat12(derot_total[r][o]);
       end
     end
   end

@@ -61,9 +61,9 @@ module rotation_lane (
     endcase
   endfunction
 
-  function automatic logic signed [15:0] round_sat16(input logic signed [30:0] sum);
+  function automatic logic signed [15:0] round_sat16(input logic signed [16:0] upper);
     logic signed [17:0] shifted;
-    shifted = 18'(sum >>> 14);
+    shifted = 18'(upper);
     if (shifted > 18'sd32767) begin
       return 16'sh7fff;
     end
@@ -480,8 +480,10 @@ module rotation_lane (
   logic                    m2_first;
   logic                    m2_last;
   logic [31:0]             m2_row3;
-  logic [2:0][30:0]        m2_x;
-  logic [2:0][30:0]        m2_y;
+  logic [2:0][30:14]       m2_x;
+  logic [2:0][30:14]       m2_y;
+  logic [2:0][30:14]       m1_total_x;
+  logic [2:0][30:14]       m1_total_y;
 
   clock_gate u_m2_gate (
     .clk         (clk),
@@ -491,18 +493,14 @@ module rotation_lane (
     .gated_clk   (m2_clk)
   );
 
-  always_ff @(posedge m2_clk) begin
-    m2_slot  <= m1_slot;
-    m2_col   <= m1_col;
-    m2_step  <= m1_step;
-    m2_first <= m1_first;
-    m2_last  <= m1_last;
-    m2_row3  <= m1_row3;
+  // Sum the products, keeping the bits that the rounding reads
+  pair_t [2:0] m1_pair_x;
+  pair_t [2:0] m1_pair_y;
+
+  always_comb begin
     for (int k = 0; k < 3; k++) begin
       rows_t rows_x;
       rows_t rows_y;
-      pair_t total_x;
-      pair_t total_y;
       rows_x    = '0;
       rows_x[0] = m1_product[k][0][0];
       rows_x[1] = m1_product[k][0][1];
@@ -513,11 +511,40 @@ module rotation_lane (
       rows_y[1] = m1_product[k][2][1];
       rows_y[2] = m1_product[k][3][0];
       rows_y[3] = m1_product[k][3][1];
-      total_x   = compress(rows_x, 4);
-      total_y   = compress(rows_y, 4);
-      m2_x[k] <= total_x[0] + total_x[1];
-      m2_y[k] <= total_y[0] + total_y[1];
+      m1_pair_x[k] = compress(rows_x, 4);
+      m1_pair_y[k] = compress(rows_y, 4);
     end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_product_sum
+    carry_add #(
+      .WIDTH (SUM_BITS),
+      .LOW   (14)
+    ) u_add_x (
+      .a   (m1_pair_x[k][0]),
+      .b   (m1_pair_x[k][1]),
+      .sum (m1_total_x[k])
+    );
+
+    carry_add #(
+      .WIDTH (SUM_BITS),
+      .LOW   (14)
+    ) u_add_y (
+      .a   (m1_pair_y[k][0]),
+      .b   (m1_pair_y[k][1]),
+      .sum (m1_total_y[k])
+    );
+  end
+
+  always_ff @(posedge m2_clk) begin
+    m2_slot  <= m1_slot;
+    m2_col   <= m1_col;
+    m2_step  <= m1_step;
+    m2_first <= m1_first;
+    m2_last  <= m1_last;
+    m2_row3  <= m1_row3;
+    m2_x     <= m1_total_x;
+    m2_y     <= m1_total_y;
   end
 
   // Round and place the results in their rows
