@@ -35,7 +35,7 @@ mutants:
 
 ci-function: model-check
 	python3 model/generate_cases.py --check
-	$(SIGNOFF) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # Implementation flow through placement
 include flow/flow.mk

@@ -87,6 +87,16 @@ def ru106(upper):
     return [Segment(-120, 26, -122, -17)]
 
 
+def he80_early_end(ng):
+    """Return the 80 MHz map with the upper segment's data tones cut to its first few groups.
+
+    Every group is still sent and decoded, but the output of the report ends while the
+    dequantizer is still reading the upper segment's later groups.
+    """
+    lower, upper = he80(ng)
+    return [lower, Segment(upper.feedback_first, upper.groups, upper.data_first, upper.data_first + 7)]
+
+
 def with_unused_segment(segments, slot):
     """Insert a segment of zero groups with reversed data tones, which must be skipped."""
     return segments[:slot] + [Segment(-7, 0, 100, 50)] + segments[slot:]
@@ -166,6 +176,10 @@ def case_formats(generator):
     for nc, codebook, ng, segments in small:
         style = "constant" if (nc, codebook) == (3, 3) else "random"
         reports.append(send(Format(nc, ng, codebook, segments), generator, style=style))
+
+    # output that ends before the decode, then a report queued behind the unused groups
+    reports.append(send(Format(4, 4, 3, he80_early_end(4)), generator))
+    reports.append(send(Format(3, 4, 1, ru26()), generator))
     return reports
 
 
