@@ -10,7 +10,7 @@ JOBS    ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: help cases model-check bench mutants ci-function early ci signoff
+.PHONY: help cases model-check bench mutants ci-function early ci signoff own-checks scan-description
 
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
@@ -47,7 +47,51 @@ early: $(FLOW_RESULTS)/3_place.odb
 # Continuous integration
 ci: ci-function flow-place early flow-check
 
-# Full sign-off: the flow does not reach GDS yet, so this stops with an error
-signoff: flow-place
-	@echo "signoff: the flow stops at placement; clock tree, routing and GDS are not built yet"
-	@exit 1
+# Full sign-off of both power variants, side by side, on the final layout, then the own checks
+SIGNOFF_VARIANTS = func shift
+
+signoff: flow-final
+	pids=""; \
+	for power in $(SIGNOFF_VARIANTS); do \
+	  $(SIGNOFF) -j 6 -D power=$$power --out build/signoff/triglav_bfd-$$power > build/signoff-$$power.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for power in $(SIGNOFF_VARIANTS); do tail -n 40 build/signoff-$$power.log; done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Own checks on the final layout
+# A check whose key is a row of signoff/pending is reported OPEN and does not fail the target.
+OWN_CHECKS = layout_check scan_description scan_shift_simulation four_state_reset_simulation
+
+own-checks: flow-final
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check: $$check"; \
+	  if $(MAKE) --no-print-directory own-$$check; then echo "PASS  $$check"; \
+	  elif grep -q "^$$check " signoff/pending; then echo "OPEN  $$check (listed in signoff/pending)"; \
+	  else echo "FAIL  $$check"; status=1; fi; \
+	done; \
+	exit $$status
+
+own-layout_check:
+	python3 scripts/check_layout.py --self-test
+	python3 scripts/check_layout.py --odb $(FLOW_RESULTS)/6_final.odb
+
+own-scan_description:
+	python3 scripts/gen_scan_description.py --self-test
+	python3 scripts/gen_scan_description.py --odb $(FLOW_RESULTS)/6_final.odb --check
+
+# Chain and stagger description for the test controller, from the final database
+scan-description: $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/gen_scan_description.py --odb $(FLOW_RESULTS)/6_final.odb
+
+# Gate-level simulations of the final netlist
+own-scan_shift_simulation:
+	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --description doc/scan/scan_chains.json --jobs 4
+	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --description doc/scan/scan_chains.json --jobs 4 --self-test
+
+own-four_state_reset_simulation:
+	python3 scripts/reset_x_sim.py --netlist $(FLOW_RESULTS)/6_final.v
+	python3 scripts/reset_x_sim.py --netlist $(FLOW_RESULTS)/6_final.v --self-test
+	python3 scripts/reset_x_sim.py --netlist $(FLOW_RESULTS)/6_final.v --enable-irq

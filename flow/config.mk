@@ -97,3 +97,7 @@ export TNS_END_PERCENT   = 100
 # three minutes a stage at this size
 export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(TRIGLAV_FLOW)/layer_rc.tcl
+
+# Clock tree, routing and finishing: settings read only after placement, in
+# a file of their own so that changing them reruns no earlier stage
+include $(TRIGLAV_FLOW)/backend.mk

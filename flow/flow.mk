@@ -22,30 +22,45 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # Stage inputs, hashed: a stage reruns when the content of its inputs or of
-# an earlier stage's inputs changes, never on a date alone.
+# an earlier stage's inputs changes, never on a date alone. The flow's
+# command-line settings count as synthesis inputs (FLOW_ARGS_synth), so that
+# this file's stage rules can change without a new synthesis.
 FLOW_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 FLOW_INPUTS_synth     = design.json $(FLOW_DESIGN_FILES) constraints/flow.sdc constraints/*.tcl flow/constraints.tcl \
-                        $(FLOW_CONFIG) flow/flow.mk flow/synth_keep.tcl
+                        $(FLOW_CONFIG) flow/synth_keep.tcl
+FLOW_ARGS_synth       = $(FLOW_DONT_USE)
 FLOW_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sha flow/keep_clock_muxes.tcl flow/floorplan.tcl flow/pins.tcl pins/north.order \
                         flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_INPUTS_place     = $(FLOW_STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl
 FLOW_INPUTS_repair    = $(FLOW_STAMPS)/place.sha flow/repair_report.tcl
+FLOW_INPUTS_cts       = $(FLOW_STAMPS)/place.sha flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/tree_report.tcl
+FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.sha
+FLOW_INPUTS_route     = $(FLOW_STAMPS)/grt.sha
+FLOW_INPUTS_finish    = $(FLOW_STAMPS)/route.sha flow/layer_rc.tcl flow/backend.mk
 
-.PHONY: flow-synth flow-floorplan flow-place flow-repair flow-check flow-image flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-repair flow-cts flow-grt flow-route flow-final flow-check flow-image flow-clean FORCE
 
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
 flow-repair: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(FLOW_INPUTS_$*) | cut -d ' ' -f 1 | sha256sum > $@.new
+	@{ sha256sum $(FLOW_INPUTS_$*) | cut -d ' ' -f 1; echo '$(FLOW_ARGS_$*)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha
 $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha
 $(FLOW_STAMPS)/repair.sha: $(FLOW_STAMPS)/place.sha
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha
+$(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.sha
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha
 
 # Stages
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
@@ -63,11 +78,33 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorp
 $(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_STAMPS)/repair.sha | $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) do-3_6_place_repair_timing
 
+# Clock tree with timing repair, which starts from detailed placement
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+# Global route with repair and antennas, judged before detailed routing
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist and GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha | $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 # Floorplan and scan targets on the placed design, and the generated files
 flow-check: $(FLOW_RESULTS)/3_place.odb
 	python3 pins/gen_north_order.py --check
 	python3 scripts/gen_power_sources.py --check
 	python3 scripts/check_floorplan.py --self-test --results $(FLOW_RESULTS) --config $(FLOW_CONFIG)
+	python3 scripts/check_layout.py --self-test
+	python3 scripts/gen_scan_description.py --self-test
 
 # Placement picture: scan flops coloured by phase
 flow-image: $(FLOW_WORK)/triglav_bfd_place.png

@@ -1,0 +1,23 @@
+# Timing repair on the built tree
+
+# Read the constraints again with propagated clocks
+# Port budgets then count from the tree's mean arrival at each corner.
+set ::clock_tree_built 1
+source $::env(TRIGLAV_SDC)
+estimate_parasitics -placement
+
+# Report the tree before repair and keep it, so that repair can be rerun alone
+set report_stage cts_tree
+source $::env(TRIGLAV_FLOW)/tree_report.tcl
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# Repair setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the repaired block
+set report_stage cts_repair
+source $::env(TRIGLAV_FLOW)/place_report.tcl
+source $::env(TRIGLAV_FLOW)/tree_report.tcl
