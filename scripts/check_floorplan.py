@@ -26,13 +26,68 @@ TOP_SIGNAL_LAYER = "M7"
 MACRO_MASTER = "fakeram_256x128"
 
 
-# Database dump, run inside openroad -python
-def dump(odb_path, out_path):
+# Netlist tracing, run inside openroad -python
+def master_name(inst):
+    return inst.getMaster().getName()
+
+
+def driver(net):
+    iterm = net.getFirstOutput() if net else None
+    return iterm.getInst() if iterm else None
+
+
+def through_buffers(net):
+    # Step back over buffers and inverters to the real driver, counting inversions
+    inversions = 0
+    for _ in range(64):
+        inst = driver(net)
+        if inst is None or not re.match(r"(BUF|INV|HB)", master_name(inst)):
+            return net, inst, inversions
+        inversions += master_name(inst).startswith("INV")
+        net = inst.findITerm("A").getNet()
+    return net, None, inversions
+
+
+def clock_root(net):
+    for _ in range(64):
+        if net is None:
+            return "undriven"
+        inst = driver(net)
+        if inst is None:
+            bterms = net.getBTerms()
+            return "port:" + bterms[0].getName() if bterms else "undriven"
+        name = master_name(inst)
+        if name.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif re.match(r"(BUF|INV|HB|CKINV)", name):
+            net = inst.findITerm("A").getNet()
+        else:
+            return inst.getName()
+    return "loop"
+
+
+def source_of(net):
+    net, inst, _ = through_buffers(net)
+    if inst is not None:
+        return inst.getName()
+    if net is not None and net.getBTerms():
+        return "port:" + net.getBTerms()[0].getName()
+    return "undriven"
+
+
+def read_block(odb_path):
     import odb
 
     db = odb.dbDatabase.create()
     db = odb.read_db(db, str(odb_path))
-    block = db.getChip().getBlock()
+    if db is None or db.getChip() is None:
+        raise RuntimeError(f"{odb_path} holds no design")
+    return db.getChip().getBlock()
+
+
+# Database dump
+def dump(odb_path, out_path):
+    block = read_block(odb_path)
     dbu = block.getDbUnitsPerMicron()
 
     def um(value):
@@ -40,47 +95,6 @@ def dump(odb_path, out_path):
 
     def box(rect):
         return [um(rect.xMin()), um(rect.yMin()), um(rect.xMax()), um(rect.yMax())]
-
-    def master_name(inst):
-        return inst.getMaster().getName()
-
-    def driver(net):
-        iterm = net.getFirstOutput() if net else None
-        return iterm.getInst() if iterm else None
-
-    def through_buffers(net):
-        # Step back over buffers and inverters to the real driver
-        for _ in range(64):
-            inst = driver(net)
-            if inst is None or not re.match(r"(BUF|INV|HB)", master_name(inst)):
-                return net, inst
-            net = inst.findITerm("A").getNet()
-        return net, None
-
-    def clock_root(net):
-        for _ in range(64):
-            if net is None:
-                return "undriven"
-            inst = driver(net)
-            if inst is None:
-                bterms = net.getBTerms()
-                return "port:" + bterms[0].getName() if bterms else "undriven"
-            name = master_name(inst)
-            if name.startswith("ICG"):
-                net = inst.findITerm("CLK").getNet()
-            elif re.match(r"(BUF|INV|HB|CKINV)", name):
-                net = inst.findITerm("A").getNet()
-            else:
-                return inst.getName()
-        return "loop"
-
-    def source_of(net):
-        net, inst = through_buffers(net)
-        if inst is not None:
-            return inst.getName()
-        if net is not None and net.getBTerms():
-            return "port:" + net.getBTerms()[0].getName()
-        return "undriven"
 
     facts = {"die": box(block.getDieArea()), "core": box(block.getCoreArea())}
 
@@ -136,7 +150,7 @@ def dump(odb_path, out_path):
     for bterm in block.getBTerms():
         if not bterm.getName().startswith("scan_out"):
             continue
-        net, inst = through_buffers(bterm.getNet())
+        net, inst, _ = through_buffers(bterm.getNet())
         entry = {"gate": None, "data": None, "enable": None}
         if inst is not None:
             entry["gate"] = master_name(inst)
@@ -156,7 +170,9 @@ def read_config(path):
     for line in pathlib.Path(path).read_text().splitlines():
         included = re.match(r"\s*-?include\s+(\S+)", line)
         if included:
-            settings.update(read_config(pathlib.Path(path).parent / included.group(1)))
+            # Resolve the flow directory by hand, since make's own variables are not evaluated here
+            name = included.group(1).replace("$(TRIGLAV_FLOW)", str(ROOT / "flow"))
+            settings.update(read_config(pathlib.Path(path).parent / name))
             continue
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
@@ -169,9 +185,9 @@ def read_order(path):
             if line.strip() and not line.startswith("#")]
 
 
-def run_dump(odb_path, work):
+def run_dump(odb_path, work, script=__file__):
     out = pathlib.Path(work) / (pathlib.Path(odb_path).stem + ".json")
-    command = ["openroad", "-python", "-no_splash", "-exit", str(pathlib.Path(__file__).resolve()),
+    command = ["openroad", "-python", "-no_splash", "-exit", str(pathlib.Path(script).resolve()),
                "--dump", str(odb_path), str(out)]
     result = subprocess.run(command, capture_output=True, text=True, timeout=1800)
     if result.returncode != 0 or not out.exists():
