@@ -269,6 +269,11 @@ proc port_net { block name } {
 }
 
 # Order each stripe in rows of 10 um, alternately east and west, and cut it into chains
+# Within a row the flops of one clock net follow each other, ordered by their mean position.
+# Flops behind different clock gates differ by up to 120 ps in clock arrival once the tree
+# is built, and a shift path between them then needs hold buffers. The register-port flops
+# come last in phase 0, because their tree is about 200 ps shorter than the phase trees in
+# test, and a shift path from them into a phase tree would need that much hold delay.
 set row_height [expr { 10 * $dbu }]
 set test_mode [port_net $block test_mode]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
@@ -277,14 +282,31 @@ puts $report [format "%-6s %-6s %-7s %s" chain phase length "first ... last"]
 
 for { set phase 0 } { $phase < $phase_count } { incr phase } {
   set path {}
+  array unset group_sum
+  array unset group_count
   foreach member [lindex $stripes $phase] {
     lassign $member x y name inst
     set row [expr { $y / $row_height }]
     set key [expr { $row % 2 ? -$x : $x }]
-    lappend path [list $row $key $name $inst]
+    set group [list $row [[[$inst findITerm CLK] getNet] getName]]
+    if { ![info exists group_sum($group)] } {
+      set group_sum($group) 0
+      set group_count($group) 0
+    }
+    set group_sum($group) [expr { $group_sum($group) + $key }]
+    incr group_count($group)
+    set tier [expr { $::domain($inst) eq $reg_root }]
+    lappend path [list $row $key $name $inst $group $tier]
   }
+  set path [lmap item $path {
+    set group [lindex $item 4]
+    lreplace $item 4 4 [expr { $group_sum($group) / $group_count($group) }] [lindex $group 1]
+  }]
   set path [lsort -integer -index 1 [lsort -dictionary -index 2 $path]]
+  set path [lsort -dictionary -index 5 $path]
+  set path [lsort -integer -index 4 $path]
   set path [lsort -integer -index 0 $path]
+  set path [lsort -integer -index 6 $path]
   set flops [lmap item $path { lindex $item 3 }]
 
   for { set part 0 } { $part < $chains_per_phase } { incr part } {

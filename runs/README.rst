@@ -2,8 +2,8 @@ Triglav-BFD runs
 ================
 
 Each row is one run of the flow. Figures are at the SS corner with placement-estimated wires,
-from the flow's own reports. Hold, overflow and DRC are not measured before the clock tree
-and routing. A record of each run that decided something is beside this table.
+from the flow's own reports, unless a record says otherwise. Hold is measured from the clock
+tree on, overflow and DRC from routing on. A record of each run that decided something is beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +68,51 @@ and routing. A record of each run that decided something is beside this table.
      - not run
      - not run
      - ``04-retimed-decode-synthesis.rst``
+   * - ``place-05``
+     - bebce36
+     - detailed placement
+     - 144,459
+     - 143,145
+     - -161.9
+     - -23.1
+     - not run
+     - not run
+     - not run
+     - 22,234
+     - ``05-ripple-adder.rst``
+   * - ``place-06``
+     - 6c091e2
+     - detailed placement
+     - 145,795
+     - 143,280
+     - -68.8
+     - -3.0
+     - not run
+     - not run
+     - not run
+     - 22,329
+     - ``05-ripple-adder.rst``
+   * - ``cts-07``
+     - cf8f848
+     - clock tree with repair
+     - 145,795
+     - 172,992
+     - -27.7
+     - -0.2
+     - 19,473 endpoints failing, 11,053 buffers, -196.5 ps left
+     - not run
+     - not run
+     - 25,182
+     - ``06-clock-tree.rst``
+   * - ``cts-08``
+     - this record's commit
+     - clock tree with repair
+     - 145,795
+     - 167,205
+     - -29.2
+     - -0.2
+     - 8,435 endpoints failing, 483 buffers, -87.9 ps left
+     - not run
+     - not run
+     - 24,756
+     - ``06-clock-tree.rst``

@@ -4,6 +4,9 @@ include = ["signoff/triglav_bfd.limits.toml", "signoff/triglav_bfd-$power.limits
 name = "triglav_bfd-$power"
 design = "design.json"
 
+# About 170,000 cells after routing: every tool gets four times its usual time
+patience = 4
+
 # Scan clocks are one related group from the test controller
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
