@@ -4,7 +4,7 @@ Clock trees, hold and the scan chain order
 Run ``cts-07`` builds the clock trees on the placement of ``place-06`` (RTL of commit 6c091e2,
 flow of commit cf8f848) with eight threads, and repairs setup and hold in the stage's own hook
 after the SDC is read again with the trees built. Run ``cts-08`` is the same on a new placement
-whose scan chains are ordered by clock net (commit 8 of this series; see the runs table), with
+whose scan chains are ordered by clock net (commit bbef93b), with
 eight threads for placement and the tree.
 
 Tree options

@@ -105,7 +105,7 @@ tree on, overflow and DRC from routing on. A record of each run that decided som
      - 25,182
      - ``06-clock-tree.rst``
    * - ``cts-08``
-     - this record's commit
+     - bbef93b
      - clock tree with repair
      - 145,795
      - 167,205
