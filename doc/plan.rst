@@ -696,6 +696,29 @@ With 14,045 um2 of macros and about 300 um2 of taps, 53% utilization asks for 58
 300 x 200 um, and the same estimate gives about 75,000 placed instances. The outline is fixed
 from the cell area of the first synthesis.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6c091e2. After freeze an RTL change needs a reason from a report, a
+review finding or a failing test, and the commit that makes it states that reason. The measured
+areas of the frozen RTL, from run ``place-06`` after detailed placement and run ``cts-08`` after
+the clock tree and its repair, are as follows.
+
+=================================================  ==============  ==============
+Part                                               place-06 (um2)  cts-08 (um2)
+=================================================  ==============  ==============
+Standard cells                                     22,329          24,756
+Taps                                               262             262
+Macros                                             14,045          14,045
+Core at 53% of cells, taps and macros              69,125          73,704
+Committed core, 328.64 x 218.97 um                 71,963          71,963
+Utilization of the committed core                  50.9%           54.3%
+=================================================  ==============  ==============
+
+At 53% after detailed placement the core would be 322.0 x 214.7 um at 3:2. The committed
+outline is 2% larger in each direction and is kept, because the tree and hold repair raise the
+utilization to 54.3%, and at 53% after the tree the core would be 332.5 x 221.7 um.
+
 Macro row
 ~~~~~~~~~
 

@@ -37,12 +37,16 @@ violations at the two corners. Of the failing endpoints at SS, 6,155 were scan i
 The chains were ordered in 10 um rows by position alone, so most shift paths joined flops of
 different clock gates, up to 120 ps apart. The worst, -196 ps, joined the register-port flops,
 whose tree takes ``scan_clk0`` about 220 ps sooner than the phase 0 tree, to phase 0 flops.
-Hold repair inserted 11,053 buffers and stopped with that path unrepaired:
+Hold repair stopped with that path unrepaired:
 
 .. code-block:: text
 
    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
    [INFO RSZ-0032] Inserted 11053 hold buffers.
+
+The count that the repair prints is not the number of buffers in the database. The database
+after the stage holds 23,816 instances named ``hold<N>`` (all ``BUFx2_ASAP7_75t_L``, none before
+the tree), as ``scripts/check_layout.py`` counts them, and that count is used below.
 
 ``flow/scan_stitch.tcl`` now keeps the flops of one clock net together within each row, in the
 order of their mean position, and puts the register-port flops at the end of phase 0. A shift
@@ -65,7 +69,7 @@ which costs no hold.
      - position
      - -10.9
      - 19,473
-     - 11,053
+     - 23,816 (1,736 um2, 6.9% of cell area)
      - -196.5
      - -27.7
      - 172,992
@@ -74,7 +78,7 @@ which costs no hold.
      - clock net, register port last
      - +0.2
      - 8,435
-     - 483
+     - 17,932 (1,307 um2, 5.3% of cell area)
      - -87.9
      - -29.2
      - 167,205

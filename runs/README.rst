@@ -99,7 +99,7 @@ tree on, overflow and DRC from routing on. A record of each run that decided som
      - 172,992
      - -27.7
      - -0.2
-     - 19,473 endpoints failing, 11,053 buffers, -196.5 ps left
+     - 19,473 endpoints failing, 23,816 buffers, -196.5 ps left
      - not run
      - not run
      - 25,182
@@ -111,7 +111,7 @@ tree on, overflow and DRC from routing on. A record of each run that decided som
      - 167,205
      - -29.2
      - -0.2
-     - 8,435 endpoints failing, 483 buffers, -87.9 ps left
+     - 8,435 endpoints failing, 17,932 buffers, -87.9 ps left
      - not run
      - not run
      - 24,756

@@ -41,11 +41,19 @@ sign-off figure. Every open item is listed in `signoff/pending`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, sign-off lock, design, bench and mutants on the RTL, the flow through placement, the early sign-off on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: model check, sign-off lock, design, bench, mutants and coverage on the RTL, the flow through placement, the early sign-off on the placed database, and the floorplan and scan check with the layout checks' self-tests |
 | `make bench` | sign-off lock, design and bench on the RTL (about a minute) |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make signoff` | stops with an error for now: the flow ends at placement, before the clock tree, routing and GDS |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with setup and hold repair, global route with repair and antennas, detailed route and fill, and the final database, netlist and GDS |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and `-D power=shift` side by side (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
+| `make own-checks` | the own checks on the final layout: chains, phases, SLVT and hold-buffer share, utilization and outline, the scan description, the scan shift simulation and the four-state reset simulation |
+| `make scan-description` | regenerate `doc/scan/` from the final database |
+
+Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
+has changed. A full run from a clean checkout to GDS takes about three hours with eight
+threads, and `signoff run` on the routed block several more, most of it in the gate-level
+simulations.
 
 `build/` holds every result and is not committed. Make it a link to a folder under
 `/var/cache` if you want results to outlive the checkout.
