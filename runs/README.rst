@@ -116,3 +116,15 @@ tree on, overflow and DRC from routing on. A record of each run that decided som
      - not run
      - 24,756
      - ``06-clock-tree.rst``
+   * - ``grt-07``
+     - cf8f848
+     - global route with repair (stopped in hold repair)
+     - 145,795
+     - about 174,000
+     - -117.1 (global-route parasitics)
+     - -16.6
+     - 5,882 endpoints failing before repair, -174 ps
+     - 0
+     - not run
+     - not measured
+     - ``07-global-route.rst``

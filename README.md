@@ -8,34 +8,40 @@ stream to the precoder. It is one flat ASAP7 block at 960 MHz with ten 256 x 128
 a register port on its own 250 MHz clock, and full scan on 16 chains shifted by four staggered
 clocks.
 
-![Placed layout](runs/images/place.png)
+![Layout after the clock tree](runs/images/cts.png)
 
-The picture shows run `place-03` (commit 11351ad) after detailed placement: the ten macros along the south
-edge, and the scan flops coloured by their shift phase (phase 0 west to phase 3 east).
+The picture shows run `cts-08` (commit bbef93b) after the clock tree and its repair: the ten
+macros along the south edge, and the scan flops coloured by their shift phase (phase 0 west to
+phase 3 east), with the register-port flops at the end of phase 0.
 
 ## Status
 
-The design is **not signed off**. The RTL, its reference model and testbench, the constraints
-for all four modes and the flow through placement are in place. Clock trees, routing, GDS and
-the full sign-off run are not done yet, so no timing, power, IR or layout figure below is a
-sign-off figure. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
+RTL freeze). The flow runs through the clock trees with repair and through global routing.
+Detailed routing, fill and GDS have not been reached in a recorded run, so `signoff run` has
+not yet run on a final layout, and no timing, power, IR, DRC or LVS figure below is a sign-off
+figure. The own checks on the final layout have run only on the clock-tree database. Every open
+item is listed in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 11351ad |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, placed WNS no worse than -52 ps | WNS -155.1 ps after detailed placement, before repair (estimated wires); the retimed decode path of 3f7b1e2 is not placed yet | `place-03`, 11351ad |
-| Placed instances | about 50,000 (estimate), ceiling 100,000 | 163,576 | `place-03`, 11351ad |
-| Synthesized cells, buffers and ties aside | at most 150,000 | about 135,100 (144,026 in all), size check passes | `synth-04`, 3f7b1e2 |
-| Utilization at floorplan | 53% | 50.9% | `place-03`, 11351ad |
-| Outline | 3:2, long side north | 339.3 x 226.3 um core, 1.500:1 (commit 175e8db resizes it to 328.6 x 219.0 um for the smaller netlist; not yet placed by a recorded run) | `place-03`, 11351ad |
-| Scan chains | 16, lengths within 2% | 16 chains of 1,642 to 1,643 flops | `place-03`, 11351ad |
-| Scan flops on one phase | at most 26% | 25.0% each | `place-03`, 11351ad |
-| SLVT share | at most 25% of instances | 3.7% (placement, before repair) | `place-03`, 11351ad |
-| Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | CI sign-off run, 11351ad |
-| Hold buffers | under 8% of cell area | not measured (no clock tree yet) | |
+| Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -29.2 ps after the tree and repair (placement-estimated wires); -117 ps after global-route repair on the older chain order | `cts-08`, bbef93b; `grt-07`, cf8f848 |
+| Hold at SS and FF, every mode | no violation | 8,435 endpoints failing after the tree, -87.9 ps left after repair (flow SDC, both corners) | `cts-08`, bbef93b |
+| Synthesized cells, buffers and ties aside | at most 150,000 | 145,795 in all | `place-06`, 6c091e2 |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,280 placed; 167,205 after the tree | `place-06`, `cts-08` |
+| Utilization | 53% | 50.9% placed, 54.3% after the tree and hold repair | `place-06`, `cts-08` |
+| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `cts-08`, bbef93b |
+| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `cts-08`, own layout check |
+| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `cts-08`, own layout check |
+| SLVT share | at most 25% of instances | 3.7% | `cts-08`, own layout check |
+| Hold buffers | under 8% of cell area | 5.3% (17,932 buffers) after the tree; global-route and routed figures not measured | `cts-08`, own layout check |
+| Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 65 to 120 ps spread within a tree | `cts-08`, tree report |
+| Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | `make ci` on a clean clone of 07e68a7 |
+| Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | `make ci` on a clean clone of 07e68a7 |
+| Global-route overflow | none | 0, 23% of the tracks used | `grt-07`, cf8f848 |
 | Static IR drop | 2.4% func, 3% shift | not measured | |
-| Setup and hold in every mode at SS and FF | no violation | not measured (no routed layout) | |
-| BIST on the final netlist | passes | passes on RTL only | bench `test=bist`, 11351ad |
+| BIST on the final netlist | passes | passes on RTL only | bench `test=bist`, 6c091e2 |
 
 ## Using the repository
 
@@ -51,9 +57,11 @@ sign-off figure. Every open item is listed in `signoff/pending`.
 | `make scan-description` | regenerate `doc/scan/` from the final database |
 
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
-has changed. A full run from a clean checkout to GDS takes about three hours with eight
-threads, and `signoff run` on the routed block several more, most of it in the gate-level
-simulations.
+has changed. With eight threads, synthesis and placement took about 25 minutes, the clock tree
+with its repair about 15 and global routing with its repair over 45 (runs `place-06`, `cts-08`,
+`grt-07`). Detailed routing has not yet finished in a recorded run, so the time to GDS and the
+time of a whole `signoff run` are not known. Sign-off's gate-level check simulates the twelve
+bench runs four times on each of two netlists of about 170,000 cells, so expect hours.
 
 `build/` holds every result and is not committed. Make it a link to a folder under
 `/var/cache` if you want results to outlive the checkout.
