@@ -128,3 +128,15 @@ tree on, overflow and DRC from routing on. A record of each run that decided som
      - not run
      - not measured
      - ``07-global-route.rst``
+   * - ``route-07b``
+     - cf8f848
+     - detailed routing, killed out of memory at 20% of iteration 0
+     - 145,795
+     - about 173,000
+     - not measured
+     - not measured
+     - not repaired after the tree
+     - 0
+     - not reached
+     - not measured
+     - ``08-detailed-route.rst``

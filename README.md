@@ -18,8 +18,8 @@ phase 3 east), with the register-port flops at the end of phase 0.
 
 The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
 RTL freeze). The flow runs through the clock trees with repair and through global routing.
-Detailed routing, fill and GDS have not been reached in a recorded run, so `signoff run` has
-not yet run on a final layout, and no timing, power, IR, DRC or LVS figure below is a sign-off
+Detailed routing runs out of the machine's 48 GB in its first iteration (run `route-07b`), so
+fill and GDS have not been reached, `signoff run` has not yet run on a final layout, and no timing, power, IR, DRC or LVS figure below is a sign-off
 figure. The own checks on the final layout have run only on the clock-tree database. Every open
 item is listed in `signoff/pending` with its figure and cause.
 
@@ -40,6 +40,7 @@ item is listed in `signoff/pending` with its figure and cause.
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | `make ci` on a clean clone of 07e68a7 |
 | Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | `make ci` on a clean clone of 07e68a7 |
 | Global-route overflow | none | 0, 23% of the tracks used | `grt-07`, cf8f848 |
+| Detailed route | clean | not reached: out of memory at 20% of the first iteration | `route-07b`, cf8f848 |
 | Static IR drop | 2.4% func, 3% shift | not measured | |
 | BIST on the final netlist | passes | passes on RTL only | bench `test=bist`, 6c091e2 |
 
@@ -59,8 +60,8 @@ item is listed in `signoff/pending` with its figure and cause.
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
 has changed. With eight threads, synthesis and placement took about 25 minutes, the clock tree
 with its repair about 15 and global routing with its repair over 45 (runs `place-06`, `cts-08`,
-`grt-07`). Detailed routing has not yet finished in a recorded run, so the time to GDS and the
-time of a whole `signoff run` are not known. Sign-off's gate-level check simulates the twelve
+`grt-07`). Detailed routing has not yet finished in a recorded run (see `runs/08-detailed-route.rst`),
+so the time to GDS and the time of a whole `signoff run` are not known. Sign-off's gate-level check simulates the twelve
 bench runs four times on each of two netlists of about 170,000 cells, so expect hours.
 
 `build/` holds every result and is not committed. Make it a link to a folder under
