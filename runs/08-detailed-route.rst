@@ -1,7 +1,7 @@
 Detailed routing runs out of memory
 ===================================
 
-Run ``route-07b`` takes the clock-tree database of ``cts-07`` (RTL of commit 6c091e2, flow of
+Runs ``route-07b`` and ``route-07c`` take the clock-tree database of ``cts-07`` (RTL of commit 6c091e2, flow of
 commit cf8f848) through global routing with ``SKIP_INCREMENTAL_REPAIR = 1`` and then into
 detailed routing. Global routing matches ``grt-07`` exactly (no overflow, 23.19% of the tracks,
 15 minutes). Detailed routing never finished its first iteration. With eight threads the kernel
@@ -41,8 +41,23 @@ at most 0.27 million on any other cut layer:
    [INFO DRT-0033] V8 shape region query size = 274008.
 
 A scratch copy of the global-routed database without the M1 to M2 rail vias (2,726 via arrays
-removed, 0.39 million V1 shapes left) used 35% less memory at 10%, but its memory still grew with
-progress, so the rail cuts are a large part of the cost and not the whole of it. That copy is not
-a valid layout and was only a measurement. The next runs need a grid with fewer rail cuts (a cut
-pitch on the M1 to M2 connection) and a measurement of what else grows, before a full route is
-started. Nothing after detailed routing (antennas, fill, GDS, sign-off) has run.
+removed, 0.39 million V1 shapes left) used 35% less memory at 10%. Run further, its memory went
+from 13.2 GB at 10% to 23.3 GB at 20% and only 24.6 GB at 30%, so the growth levels off after
+the first fifth of the block. The killed run had other jobs beside it (a second global route and
+a CI rehearsal, about 8 GB together), so run ``route-07c`` repeated it with the router alone on
+the machine, eight threads, the stock grid. It was killed as well, later in the same iteration:
+
+.. code-block:: text
+
+       Completing 30% with 11305 violations.
+       elapsed time = 00:09:29, memory = 38676.25 (MB).
+       Completing 60% with 21967 violations.
+       elapsed time = 00:25:21, memory = 42724.60 (MB).
+       Completing 70% with 21967 violations.
+       elapsed time = 00:37:42, memory = 46376.65 (MB).
+   Command terminated by signal 9
+
+With the stock rail vias the block needs more than the machine's 48 GB to finish the router's
+first iteration, so the rail cuts must go down before the next full route. That copy is not
+a valid layout and was only a measurement. The next run needs a grid with fewer rail cuts (a cut
+pitch on the M1 to M2 connection), judged by the router's memory at 30% before it is let run. Nothing after detailed routing (antennas, fill, GDS, sign-off) has run.

@@ -140,3 +140,15 @@ tree on, overflow and DRC from routing on. A record of each run that decided som
      - not reached
      - not measured
      - ``08-detailed-route.rst``
+   * - ``route-07c``
+     - cf8f848
+     - detailed routing alone on the machine, killed out of memory after 70% of iteration 0 (46.4 GB)
+     - 145,795
+     - about 173,000
+     - not measured
+     - not measured
+     - not repaired after the tree
+     - 0
+     - 21,967 at 70% of iteration 0
+     - not measured
+     - ``08-detailed-route.rst``

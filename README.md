@@ -18,7 +18,7 @@ phase 3 east), with the register-port flops at the end of phase 0.
 
 The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
 RTL freeze). The flow runs through the clock trees with repair and through global routing.
-Detailed routing runs out of the machine's 48 GB in its first iteration (run `route-07b`), so
+Detailed routing runs out of the machine's 48 GB in its first iteration (runs `route-07b` and `route-07c`), so
 fill and GDS have not been reached, `signoff run` has not yet run on a final layout, and no timing, power, IR, DRC or LVS figure below is a sign-off
 figure. The own checks on the final layout have run only on the clock-tree database. Every open
 item is listed in `signoff/pending` with its figure and cause.
@@ -40,7 +40,7 @@ item is listed in `signoff/pending` with its figure and cause.
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | `make ci` on a clean clone of 07e68a7 |
 | Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | `make ci` on a clean clone of 07e68a7 |
 | Global-route overflow | none | 0, 23% of the tracks used | `grt-07`, cf8f848 |
-| Detailed route | clean | not reached: out of memory at 20% of the first iteration | `route-07b`, cf8f848 |
+| Detailed route | clean | not reached: out of memory after 70% of the first iteration, 46.4 GB | `route-07c`, cf8f848 |
 | Static IR drop | 2.4% func, 3% shift | not measured | |
 | BIST on the final netlist | passes | passes on RTL only | bench `test=bist`, 6c091e2 |
 
