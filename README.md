@@ -29,14 +29,14 @@ item is listed in `signoff/pending` with its figure and cause.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -29.2 ps after the tree and repair (placement-estimated wires); -117 ps after global-route repair on the older chain order | `cts-08`, bbef93b; `grt-07`, cf8f848 |
 | Hold at SS and FF, every mode | no violation | 8,435 endpoints failing after the tree, -87.9 ps left after repair (flow SDC, both corners) | `cts-08`, bbef93b |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 145,795 in all | `place-06`, 6c091e2 |
-| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,280 placed; 167,205 after the tree | `place-06`, `cts-08` |
-| Utilization | 53% | 50.9% placed, 54.3% after the tree and hold repair | `place-06`, `cts-08` |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,280 placed; 167,205 after the tree | `place-06`, 6c091e2; `cts-08`, bbef93b |
+| Utilization | 53% | 50.9% placed, 54.3% after the tree and hold repair | `place-06`, 6c091e2; `cts-08`, bbef93b |
 | Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `cts-08`, bbef93b |
-| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `cts-08`, own layout check |
-| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `cts-08`, own layout check |
-| SLVT share | at most 25% of instances | 3.7% | `cts-08`, own layout check |
-| Hold buffers | under 8% of cell area | 5.3% (17,932 buffers) after the tree; global-route and routed figures not measured | `cts-08`, own layout check |
-| Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 65 to 120 ps spread within a tree | `cts-08`, tree report |
+| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `cts-08`, bbef93b, own layout check |
+| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `cts-08`, bbef93b, own layout check |
+| SLVT share | at most 25% of instances | 3.7% | `cts-08`, bbef93b, own layout check |
+| Hold buffers | under 8% of cell area | 5.3% (17,932 buffers) after the tree; global-route and routed figures not measured | `cts-08`, bbef93b, own layout check |
+| Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 65 to 120 ps spread within a tree | `cts-08`, bbef93b, tree report |
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | `make ci` on a clean clone of 07e68a7 |
 | Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | `make ci` on a clean clone of 07e68a7 |
 | Global-route overflow | none | 0, 23% of the tracks used | `grt-07`, cf8f848 |
@@ -59,8 +59,8 @@ item is listed in `signoff/pending` with its figure and cause.
 
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
 has changed. With eight threads, synthesis and placement took about 25 minutes, the clock tree
-with its repair about 15 and global routing with its repair over 45 (runs `place-06`, `cts-08`,
-`grt-07`). Detailed routing has not yet finished in a recorded run (see `runs/08-detailed-route.rst`),
+with its repair about 15 and global routing with its repair over 45 (runs `place-06` on 6c091e2, `cts-08` on bbef93b,
+`grt-07` on cf8f848). Detailed routing has not yet finished in a recorded run (see `runs/08-detailed-route.rst`),
 so the time to GDS and the time of a whole `signoff run` are not known. Sign-off's gate-level check simulates the twelve
 bench runs four times on each of two netlists of about 170,000 cells, so expect hours.
 
@@ -70,9 +70,11 @@ bench runs four times on each of two netlists of about 170,000 cells, so expect 
 ## Tools
 
 The project needs the tools of the machine image: Yosys with `read_slang`, OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3,
-and the `signoff` command, which is the project's sign-off. `.ci/run` checks for them and
-installs the Debian packages it uses.
+OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus Verilog, KLayout, Python 3
+with `tkinter`, and the `signoff` command, which is the project's sign-off. Only its SIGNOFF PASS
+signs the block off. `.ci/run` checks for the
+tools and installs the Debian packages it uses (make, python3, git, patch, and python3-tk when
+the Python on the path has no `tkinter`).
 
 ## Documents
 
