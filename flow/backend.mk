@@ -12,6 +12,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Global route and antennas
+# Repair at global route ran over 45 minutes and stopped at -117 ps, on the
+# matrix store's write enable (grt-07): it is left out, and setup and
+# hold are judged on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

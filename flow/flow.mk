@@ -3,6 +3,8 @@
 FLOW_CONFIG  ?= flow/config.mk
 FLOW_WORK    ?= build/flow
 FLOW_THREADS ?= 8
+# Detailed routing runs alone on the machine: its own pinned thread count
+FLOW_ROUTE_THREADS ?= 12
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/triglav_bfd/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triglav_bfd/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/triglav_bfd/base
@@ -90,7 +92,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $@
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist and GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha | $(FLOW_RESULTS)/5_route.odb

@@ -38,7 +38,11 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -p
 
 # Connect the layers; M7 alone joins M6 to the mesh
 # Default via arrays break the deck's cut spacing on V6 and V8, so those get a cut pitch.
-add_pdn_connect -grid core -layers {M1 M2}
+# The rails overlap along every row, where the default array puts a V1 cut at
+# every site: 6.1 million cuts, which ran the detailed router out of memory
+# (runs record "Detailed routing runs out of memory"). One cut every 0.54 um
+# (ten contacted poly pitches) joins the rails at under a tenth of that.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch 0.54
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
