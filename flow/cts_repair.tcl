@@ -1,8 +1,10 @@
 # Timing repair on the built tree
 
-# Read the constraints again with propagated clocks
-# Port budgets then count from the tree's mean arrival at each corner.
+# Bring the late port registers to the core clock's mean arrival, then
+# read the constraints again with propagated clocks: port budgets then
+# count from the tree's mean arrival at each corner.
 set ::clock_tree_built 1
+source $::env(TRIGLAV_FLOW)/port_clock.tcl
 source $::env(TRIGLAV_SDC)
 estimate_parasitics -placement
 
