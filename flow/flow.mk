@@ -40,7 +40,7 @@ FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.sha
 FLOW_INPUTS_route     = $(FLOW_STAMPS)/grt.sha
 FLOW_INPUTS_finish    = $(FLOW_STAMPS)/route.sha flow/layer_rc.tcl flow/backend.mk
 
-.PHONY: flow-synth flow-floorplan flow-place flow-repair flow-cts flow-grt flow-route flow-final flow-check flow-image flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-repair flow-cts flow-grt flow-route flow-final flow-check flow-image flow-route-image flow-clean FORCE
 
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -113,6 +113,13 @@ flow-image: $(FLOW_WORK)/triglav_bfd_place.png
 
 $(FLOW_WORK)/triglav_bfd_place.png: $(FLOW_RESULTS)/3_place.odb flow/layout_image.py
 	openroad -python -no_splash -exit flow/layout_image.py $< $@
+
+# Routed picture from the final GDS, drawn by KLayout
+PYTHON_EXE ?= python3
+flow-route-image: $(FLOW_WORK)/triglav_bfd_route.png
+
+$(FLOW_WORK)/triglav_bfd_route.png: $(FLOW_RESULTS)/6_final.gds flow/gds_image.py
+	$(PYTHON_EXE) flow/gds_image.py $< $@
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
