@@ -5,6 +5,13 @@ FLOW_WORK    ?= build/flow
 FLOW_THREADS ?= 8
 # Detailed routing runs alone on the machine: its own pinned thread count
 FLOW_ROUTE_THREADS ?= 12
+# A trial route stops after the router's first iteration and skips the
+# antenna repair after it, which on this block takes under an hour against
+# about an hour for each later iteration (route-09), so that a GDS and a
+# first sign-off can follow the same day. It leaves routing violations:
+# make flow-final FLOW_ROUTE_TRIAL=1
+FLOW_ROUTE_TRIAL ?=
+FLOW_ROUTE_ARGS = $(if $(FLOW_ROUTE_TRIAL),DETAILED_ROUTE_END_ITERATION=0 SKIP_ANTENNA_REPAIR_POST_DRT=1)
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/triglav_bfd/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triglav_bfd/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/triglav_bfd/base
@@ -38,6 +45,7 @@ FLOW_INPUTS_repair    = $(FLOW_STAMPS)/place.sha flow/repair_report.tcl
 FLOW_INPUTS_cts       = $(FLOW_STAMPS)/place.sha flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/port_clock.tcl flow/tree_report.tcl
 FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.sha
 FLOW_INPUTS_route     = $(FLOW_STAMPS)/grt.sha
+FLOW_ARGS_route       = $(FLOW_ROUTE_ARGS)
 FLOW_INPUTS_finish    = $(FLOW_STAMPS)/route.sha flow/layer_rc.tcl flow/backend.mk
 
 .PHONY: flow-synth flow-floorplan flow-place flow-repair flow-cts flow-grt flow-route flow-final flow-check flow-image flow-route-image flow-clean FORCE
@@ -92,7 +100,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.odb
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $@
-	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) $(FLOW_ROUTE_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist and GDS
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha | $(FLOW_RESULTS)/5_route.odb
