@@ -47,6 +47,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplanning and global placement"
 
+# Register write data bits that no register has
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field in bits 13 to 15 or 29 to 31, and writes to unlisted bits are ignored (interface, Registers)"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
