@@ -152,3 +152,63 @@ tree on, overflow and DRC from routing on. A record of each run that decided som
      - 21,967 at 70% of iteration 0
      - not measured
      - ``08-detailed-route.rst``
+   * - ``place-09``
+     - 0215174
+     - detailed placement
+     - not counted (synthesis inputs of ``place-06``)
+     - 143,283
+     - -62.7
+     - -2.7
+     - not run
+     - not run
+     - not run
+     - 22,329
+     - ``09-first-gds.rst``
+   * - ``cts-09``
+     - 0215174
+     - clock tree with repair, port registers moved to the mean arrival
+     - as ``place-09``
+     - 167,293
+     - -29.2
+     - -0.1
+     - 8,421 endpoints failing before repair, 1,609 buffers inserted, -87.9 ps left
+     - not run
+     - not run
+     - 24,763
+     - ``09-first-gds.rst``
+   * - ``grt-09``
+     - 0215174
+     - global route and antennas, no repair
+     - as ``place-09``
+     - 167,293
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - 24,763
+     - ``09-first-gds.rst``
+   * - ``route-09``
+     - 0215174
+     - detailed routing, stopped at 60% of iteration 1 (one hour each)
+     - as ``place-09``
+     - 167,293
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 56,557 after iteration 0, 30,626 at 60% of iteration 1
+     - 24,763
+     - ``09-first-gds.rst``
+   * - ``route-10``
+     - 8d96397
+     - trial route (iteration 0 only), fill, GDS, sign-off of both variants
+     - as ``place-09``
+     - 167,293
+     - -620.3 (sign-off, extracted, func)
+     - -114.3
+     - sign-off: -26.8 ps at FF in func (71 endpoints), -67.1 ps at SS in capture, -54.3 ps at FF in shift
+     - 0
+     - 56,557 (router)
+     - 24,763
+     - ``09-first-gds.rst``

@@ -8,41 +8,46 @@ stream to the precoder. It is one flat ASAP7 block at 960 MHz with ten 256 x 128
 a register port on its own 250 MHz clock, and full scan on 16 chains shifted by four staggered
 clocks.
 
-![Layout after the clock tree](runs/images/cts.png)
+![Routed layout](runs/images/route.png)
 
-The picture shows run `cts-08` (commit bbef93b) after the clock tree and its repair: the ten
-macros along the south edge, and the scan flops coloured by their shift phase (phase 0 west to
-phase 3 east), with the register-port flops at the end of phase 0.
+The picture shows run `route-10` (commit 8d96397), the GDS after the trial route, drawn by
+`flow/gds_image.py`: the routing layers M2 to M7 (M7 in red on top), the power stripes of M8
+and M9 as outlines, and the ten SRAM macros along the south edge, whose model has no layout.
+The placement picture of run `cts-08` is `runs/images/cts.png`.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
-RTL freeze). The flow runs through the clock trees with repair and through global routing.
-Detailed routing runs out of the machine's 48 GB in its first iteration (runs `route-07b` and `route-07c`), so
-fill and GDS have not been reached, `signoff run` has not yet run on a final layout, and no timing, power, IR, DRC or LVS figure below is a sign-off
-figure. The own checks on the final layout have run only on the clock-tree database. Every open
-item is listed in `signoff/pending` with its figure and cause.
+RTL freeze). With the M1 to M2 rail cuts thinned to one every 0.54 um, detailed routing now
+finishes its first iteration in 37 GB (run `route-09`, see `runs/09-first-gds.rst`), where it ran out of
+the machine's 48 GB before. Each later iteration takes about an hour, so the final database is a trial route (`make
+flow-final FLOW_ROUTE_TRIAL=1`, run `route-10`): the router's first iteration only, which leaves
+56,557 routing violations, 8,640 of them shorts. Fill, the GDS and `signoff run` for both power
+variants have run on it (see `runs/timing/route-10.rst` for setup and hold in every mode and corner), and so have the own checks.
+It is not a clean layout: sign-off's LVS finds 3,280 shorts, and the timing, power and IR figures
+of this layout are not figures of a clean route. No timing, power, IR, DRC or LVS figure below is a sign-off
+figure. Every open item is listed in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -29.2 ps after the tree and repair (placement-estimated wires); -117 ps after global-route repair on the older chain order | `cts-08`, bbef93b; `grt-07`, cf8f848 |
-| Hold at SS and FF, every mode | no violation | 8,435 endpoints failing after the tree, -87.9 ps left after repair (flow SDC, both corners) | `cts-08`, bbef93b |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -620.3 ps on 755 endpoints in func, extracted from the trial route, on the store write enable into the matrix store; -29.2 ps after the tree with placement parasitics | `route-10` sign-off, 8d96397; `cts-09`, 0215174 |
+| Hold at SS and FF, every mode | no violation | sign-off on the trial route: func -26.8 ps at FF (71 endpoints), capture -67.1 ps at SS and 633 endpoints at FF, shift -54.3 ps at FF (37); func and bist at SS meet hold | `route-10` sign-off, 8d96397 |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 145,795 in all | `place-06`, 6c091e2 |
-| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,280 placed; 167,205 after the tree | `place-06`, 6c091e2; `cts-08`, bbef93b |
-| Utilization | 53% | 50.9% placed, 54.3% after the tree and hold repair | `place-06`, 6c091e2; `cts-08`, bbef93b |
-| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `cts-08`, bbef93b |
-| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `cts-08`, bbef93b, own layout check |
-| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `cts-08`, bbef93b, own layout check |
-| SLVT share | at most 25% of instances | 3.7% | `cts-08`, bbef93b, own layout check |
-| Hold buffers | under 8% of cell area | 5.3% (17,932 buffers) after the tree; global-route and routed figures not measured | `cts-08`, bbef93b, own layout check |
-| Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 65 to 120 ps spread within a tree | `cts-08`, bbef93b, tree report |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,283 placed; 167,293 standard cells in the final database, taps and fillers aside | `place-09`, 0215174; `route-10`, 8d96397 |
+| Utilization | 53% | 50.9% placed, 54.3% in the final database | `place-09`, 0215174; `route-10`, 8d96397, own layout check |
+| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-10`, 8d96397, own layout check |
+| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-10`, 8d96397, own layout check |
+| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-10`, 8d96397, own layout check |
+| SLVT share | at most 25% of instances | 3.7% | `route-10`, 8d96397, own layout check |
+| Hold buffers | under 8% of cell area | 5.30% (18,018 buffers, 1,313.5 um2) in the final database | `route-10`, 8d96397, own layout check |
+| Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 42 to 119 ps spread within a tree (placement parasitics) | `cts-09`, 0215174, tree report |
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | `make ci` on a clean clone of 07e68a7 |
 | Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | `make ci` on a clean clone of 07e68a7 |
-| Global-route overflow | none | 0, 23% of the tracks used | `grt-07`, cf8f848 |
-| Detailed route | clean | not reached: out of memory after 70% of the first iteration, 46.4 GB | `route-07c`, cf8f848 |
+| Global-route overflow | none | 0, 24% of the tracks used | `grt-09`, 0215174 |
+| Detailed route | clean | not clean: 56,557 violations after the router's first iteration (trial route); one hour for each later iteration | `route-10`, 8d96397; `route-09`, 0215174 |
 | Static IR drop | 2.4% func, 3% shift | not measured | |
-| BIST on the final netlist | passes | passes on RTL only | bench `test=bist`, 6c091e2 |
+| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of the trial route (sign-off gate-level check, no cell delays) | `route-10` sign-off, 8d96397 |
 
 ## Using the repository
 
@@ -58,11 +63,13 @@ item is listed in `signoff/pending` with its figure and cause.
 | `make scan-description` | regenerate `doc/scan/` from the final database |
 
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
-has changed. With eight threads, synthesis and placement took about 25 minutes, the clock tree
-with its repair about 15 and global routing with its repair over 45 (runs `place-06` on 6c091e2, `cts-08` on bbef93b,
-`grt-07` on cf8f848). Detailed routing has not yet finished in a recorded run (see `runs/08-detailed-route.rst`),
-so the time to GDS and the time of a whole `signoff run` are not known. Sign-off's gate-level check simulates the twelve
-bench runs four times on each of two netlists of about 170,000 cells, so expect hours.
+has changed. In run `final-09` (commit 0215174, eight threads) synthesis, floorplan and
+placement took 21 minutes, the clock tree with its repair 18, and global routing without repair
+32. Detailed routing with twelve threads takes about 49 minutes and 40 GB for its first
+iteration and about an hour for each later one, so a full route has not yet run to its end; the
+trial route of run `route-10` stops after the first, and fill, final report and GDS then take
+about 10 minutes. `signoff run` of both power variants side by side, six jobs each, took over an hour on the trial route (`route-10`), and the own checks about 45 minutes, most of it the Verilator build of the scan shift simulation. With the final database a trial route, pass
+`FLOW_ROUTE_TRIAL=1` to `make signoff` and `make own-checks` as well, or make starts a full route.
 
 `build/` holds every result and is not committed. Make it a link to a folder under
 `/var/cache` if you want results to outlive the checkout.
