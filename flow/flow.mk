@@ -115,6 +115,7 @@ flow-check: $(FLOW_RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --self-test --results $(FLOW_RESULTS) --config $(FLOW_CONFIG)
 	python3 scripts/check_layout.py --self-test
 	python3 scripts/gen_scan_description.py --self-test
+	python3 scripts/timing_summary.py --self-test
 
 # Placement picture: scan flops coloured by phase
 flow-image: $(FLOW_WORK)/triglav_bfd_place.png
