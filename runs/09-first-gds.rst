@@ -182,16 +182,23 @@ runs printed them, for the func variant (the shift variant printed the same verd
    FAIL  corners      17 of 18 items passed, 3365 s
    OPEN  drc          3 of 17 items passed, 3461 s
    PASS  mutants      2 of 2 items passed, 3488 s
+   FAIL  ir           2 of 3 items passed, 4232 s
+   PASS  exceptions   3 of 3 items passed, 5042 s
+   OPEN  clocks       37 of 44 items passed, 5044 s
+   PASS  sdc          39 of 39 items passed, 5046 s
+   PASS  constrained  33 of 33 items passed, 5047 s
 
 Every FAIL above is sign-off's ``nothing fails under the pending row``: the check itself passed,
 and the pending list still held its row from before a final layout existed. Those rows
 (antenna, equivalence, placement, grid, RTL match, macros, gate-level simulation, crossings,
-power, parasitics, corners) are gone from ``signoff/pending``, and the shift variant's IR
-check passed the same way. The structure check was open on six register write-data bits that
+power, IR, parasitics, corners) are gone from ``signoff/pending``. The structure check was open on six register write-data bits that
 no register has; they are now listed under ``[[allow]]`` with that reason, and a run of that
-check alone passed. The lines printed after these are added below where the run reached them
-before this record was written; the runs were still in the clocks and constraint audits at
-that point.
+check alone passed. Both runs were stopped after 86 minutes, in the routing check, which
+had not printed its line, so neither run reached its verdict or wrote ``runs/signoff.csv``; the
+levels, goals, faults and record checks did not run either. The clocks check finds 2 of 472
+core_clk port registers 54 ps after the mean arrival against the 52 ps that 5% of the period
+allows (``u_interpolator/skid_valid_q``), against about 90 ps before the port clock step, and
+221 clock pins over the 60 ps clock slew at TT.
 
 Setup and hold of every mode at SS, TT and FF are in ``runs/timing/route-10.rst``, generated
 from the runs' reports by ``scripts/timing_summary.py``, with the worst path of each mode. In

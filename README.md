@@ -46,7 +46,7 @@ figure. Every open item is listed in `signoff/pending` with its figure and cause
 | Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | `make ci` on a clean clone of 07e68a7 |
 | Global-route overflow | none | 0, 24% of the tracks used | `grt-09`, 0215174 |
 | Detailed route | clean | not clean: 56,557 violations after the router's first iteration (trial route); one hour for each later iteration | `route-10`, 8d96397; `route-09`, 0215174 |
-| Static IR drop | 2.4% func, 3% shift | not measured | |
+| Static IR drop | 2.4% func, 3% shift | func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%; the check passes in both variants (static, on the trial route) | `route-10` sign-off, 8d96397 |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of the trial route (sign-off gate-level check, no cell delays) | `route-10` sign-off, 8d96397 |
 
 ## Using the repository
