@@ -28,6 +28,16 @@ It is not a clean layout: sign-off's LVS finds 3,280 shorts, and the timing, pow
 of this layout are not figures of a clean route. No timing, power, IR, DRC or LVS figure below is a sign-off
 figure. Every open item is listed in `signoff/pending` with its figure and cause.
 
+On the trial route (`route-10`, commit 8d96397) these sign-off checks passed or had only a stale
+pending row: lock, design, size, bench, coverage, mutants, gate-level simulation, equivalence,
+RTL match, structure, crossings, placement, macros, grid, antenna, power, IR, parasitics, corners,
+SDC, constraints and exceptions. The open ones are routing, DRC, LVS, slack, clocks and
+electrical. The runs were stopped in the routing check, so that check printed no result,
+and the levels, goals, faults and record checks did not run in them (faults passed in a separate
+run of the function checks on commit 0215174). Of the own checks, the layout check, the scan
+description and the scan shift simulation pass, and the four-state reset simulation is open on
+`reg_irq` with the interrupt enable written.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
