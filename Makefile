@@ -47,13 +47,15 @@ early: $(FLOW_RESULTS)/3_place.odb
 # Continuous integration
 ci: ci-function flow-place early flow-check
 
-# Full sign-off of both power variants, side by side, on the final layout, then the own checks
+# Full sign-off of both power variants, side by side, on the final layout, then the own checks.
+# make signoff SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv.
 SIGNOFF_VARIANTS = func shift
+SIGNOFF_RECORD ?=
 
 signoff: flow-final
 	pids=""; \
 	for power in $(SIGNOFF_VARIANTS); do \
-	  $(SIGNOFF) -j 6 -D power=$$power --out build/signoff/triglav_bfd-$$power > build/signoff-$$power.log 2>&1 & pids="$$pids $$!"; \
+	  $(SIGNOFF) -j 6 $(if $(SIGNOFF_RECORD),--record) -D power=$$power --out build/signoff/triglav_bfd-$$power > build/signoff-$$power.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for power in $(SIGNOFF_VARIANTS); do tail -n 40 build/signoff-$$power.log; done; \
