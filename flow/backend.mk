@@ -16,6 +16,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # matrix store's write enable (grt-07): it is left out, and setup and
 # hold are judged on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TRIGLAV_FLOW)/grt_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
