@@ -21,6 +21,7 @@ module decode_path #(
   // matrix store
   input  logic [9:0]           store_free,
   output logic                 store_wr_en,
+  output logic                 store_wr_en_next,
   output logic [383:0]         store_wr_data,
 
   // status
@@ -145,8 +146,9 @@ module decode_path #(
     .in_first      (align_first),
     .in_last       (align_last),
     .in_nc         (align_nc),
-    .store_wr_en   (store_wr_en),
-    .store_wr_data (store_wr_data),
+    .store_wr_en      (store_wr_en),
+    .store_wr_en_next (store_wr_en_next),
+    .store_wr_data    (store_wr_data),
     .busy          (align_busy)
   );
 

@@ -8,6 +8,7 @@ module matrix_store (
   // phase alignment and scheduler
   output logic [9:0]               store_free,
   input  logic                     store_wr_en,
+  input  logic                     store_wr_en_next,
   input  logic [383:0]             store_wr_data,
 
   // interpolator
@@ -69,6 +70,7 @@ module matrix_store (
   logic [5:0][7:0]   macro_addr;
   logic [5:0][127:0] macro_wdata;
   logic [5:0][127:0] macro_rdata;
+  logic [5:0]        wdata_select_q;
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     assign write_hit[half] = store_wr_en & wr_count_q[8] == 1'(half);
@@ -79,9 +81,22 @@ module matrix_store (
       assign macro_we[3 * half + word]   = write_hit[half];
       assign macro_addr[3 * half + word] = write_hit[half] ? wr_count_q[7:0] : store_rd_slot[7:0];
 
+      // A copy of the store write enable for each macro, loaded from the enable's next value, so
+      // that the enable's own register does not drive all 768 write-data multiplexers across the
+      // six macros; each copy equals store_wr_en in every cycle. Kept, so that synthesis does not
+      // merge the copies.
+      (* keep *) always_ff @(posedge clk) begin
+        if (reset) begin
+          wdata_select_q[3 * half + word] <= 1'b0;
+        end else begin
+          wdata_select_q[3 * half + word] <= store_wr_en_next;
+        end
+      end
+
       // Merge the BIST's write data by the store write, which never meets a BIST run
-      assign macro_wdata[3 * half + word] = store_wr_en ? store_wr_data[128 * word +: 128]
-                                                        : bist_wdata[3 * half + word];
+      assign macro_wdata[3 * half + word] = wdata_select_q[3 * half + word]
+                                            ? store_wr_data[128 * word +: 128]
+                                            : bist_wdata[3 * half + word];
     end
   end
 
@@ -191,6 +206,7 @@ module matrix_store (
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(store_wr_en && free_q == 10'd0));
+      assert (wdata_select_q == {6{store_wr_en}});
       assert (!(store_release && !store_wr_en && free_q == SLOTS));
     end
   end

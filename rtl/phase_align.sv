@@ -17,6 +17,7 @@ module phase_align (
 
   // matrix store
   output logic         store_wr_en,
+  output logic         store_wr_en_next,
   output logic [383:0] store_wr_data,
 
   output logic         busy
@@ -609,8 +610,8 @@ module phase_align (
       angle_second <= angle_valid;
       trig_valid   <= angle_valid || angle_second;
       derot_valid  <= trig_valid;
-      store_wr_en  <= derot_valid && derot_half && derot_tag.last;
-      if (derot_valid && derot_half && derot_tag.last) begin
+      store_wr_en  <= store_wr_en_next;
+      if (store_wr_en_next) begin
         store_nc <= derot_tag.nc;
       end
       for (int c = 0; c < 4; c++) begin
@@ -631,6 +632,9 @@ module phase_align (
       assert (!in_second);
     end
   end
+
+  // The store write enable's next value, for the matrix store's copies of the enable by its macros
+  assign store_wr_en_next = derot_valid && derot_half && derot_tag.last;
 
   // The group's columns in store order, unused columns zero
   assign store_wr_data = {

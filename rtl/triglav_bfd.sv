@@ -228,6 +228,7 @@ module triglav_bfd #(
   // Decode path
   logic [9:0]   store_free;
   logic         store_wr_en;
+  logic         store_wr_en_next;
   logic [383:0] store_wr_data;
   logic         decode_busy;
 
@@ -247,9 +248,10 @@ module triglav_bfd #(
     .dq_rd_addr    (dq_rd_addr),
     .dq_rd_data    (dq_rd_data),
     .store_free    (store_free),
-    .store_wr_en   (store_wr_en),
-    .store_wr_data (store_wr_data),
-    .decode_busy   (decode_busy)
+    .store_wr_en      (store_wr_en),
+    .store_wr_en_next (store_wr_en_next),
+    .store_wr_data    (store_wr_data),
+    .decode_busy      (decode_busy)
   );
 
   // Matrix store
@@ -266,9 +268,10 @@ module triglav_bfd #(
     .reset          (core_reset),
     .scan_enable    (scan_enable),
     .store_free     (store_free),
-    .store_wr_en    (store_wr_en),
-    .store_wr_data  (store_wr_data),
-    .store_wr_count (store_wr_count),
+    .store_wr_en      (store_wr_en),
+    .store_wr_en_next (store_wr_en_next),
+    .store_wr_data    (store_wr_data),
+    .store_wr_count   (store_wr_count),
     .store_rd_en    (store_rd_en),
     .store_rd_slot  (store_rd_slot),
     .store_rd_grant (store_rd_grant),
