@@ -28,15 +28,17 @@ It is not a clean layout: sign-off's LVS finds 3,280 shorts, and the timing, pow
 of this layout are not figures of a clean route. No timing, power, IR, DRC or LVS figure below is a sign-off
 figure. Every open item is listed in `signoff/pending` with its figure and cause.
 
-On the trial route (`route-10`, commit 8d96397) these sign-off checks passed or had only a stale
-pending row: lock, design, size, bench, coverage, mutants, gate-level simulation, equivalence,
-RTL match, structure, crossings, placement, macros, grid, antenna, power, IR, parasitics, corners,
-SDC, constraints and exceptions. The open ones are routing, DRC, LVS, slack, clocks and
-electrical. The runs were stopped in the routing check, so that check printed no result,
-and the levels, goals, faults and record checks did not run in them (faults passed in a separate
-run of the function checks on commit 0215174). Of the own checks, the layout check, the scan
-description and the scan shift simulation pass, and the four-state reset simulation is open on
-`reg_irq` with the interrupt enable written.
+A whole sign-off run of both power variants on the trial route (`route-10`, database of commit
+8d96397, see `runs/10-whole-signoff.rst`) ran every check and wrote `runs/signoff.csv`. These
+checks passed: lock, design, size, bench, coverage, mutants, gate-level simulation, equivalence,
+RTL match, structure, crossings, placement, macros, grid, power, IR, parasitics, corners, SDC,
+constraints, exceptions, goals and faults; antenna (the kit has no antenna rules), levels (no
+hardened partition), frozen and rebuilt had nothing to judge. The open ones are routing (35,608
+violations), DRC, LVS, slack, clocks and electrical, each under its row in `signoff/pending`; the
+record check failed only on its stale pending row, which is now removed. Of the own checks, run on
+the same database (`runs/09-first-gds.rst`), the layout check, the scan description and the scan
+shift simulation pass, and the four-state reset
+simulation is open on `reg_irq` with the interrupt enable written.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
