@@ -719,6 +719,20 @@ At 53% after detailed placement the core would be 322.0 x 214.7 um at 3:2. The c
 outline is 2% larger in each direction and is kept, because the tree and hold repair raise the
 utilization to 54.3%, and at 53% after the tree the core would be 332.5 x 221.7 um.
 
+Changes after freeze
+^^^^^^^^^^^^^^^^^^^^
+
+- Write-data select of the matrix store. The alignment's store write enable drove the 768
+  write-data multiplexers of the six matrix-store macros from one register, through a buffer tree
+  across the macro row. That path failed setup by 117 ps after repair at global route
+  (``grt-07``) and by 620 ps at SS in func and bist at sign-off of the trial route
+  (``route-10``). Each macro's multiplexer now has its own copy of the enable, a register loaded
+  from the enable's next value and reset with it, so that every copy equals the enable in every
+  cycle; an assertion in the matrix store checks this in the bench. The copies carry a keep
+  attribute, since synthesis otherwise merges equal registers. Six registers are added. In run
+  ``cts-11`` setup at SS after the tree and its repair is -0.4 ps on two alignment-internal
+  endpoints, against -29.2 ps on the write path in ``cts-09``.
+
 Macro row
 ~~~~~~~~~
 

@@ -1,0 +1,116 @@
+Write-data select copies and global-route layer adjustments
+===========================================================
+
+Runs ``place-11``, ``cts-11`` and ``grt-11`` to ``grt-11d``, commits 4c0c13a, c8213bd and 281cb18: the
+RTL change after freeze that gives each matrix-store macro its own copy of the store write
+enable for its write-data multiplexer (see the plan, section Changes after freeze), and new
+global-route layer adjustments. Eight threads; the clock tree ran beside the sign-off runs of
+``10-whole-signoff.rst`` on four, then eight, cores.
+
+Write-data select
+-----------------
+
+Before, the write enable's one register drove 768 multiplexers across the six macros
+(``cts-09``, after the tree with placement parasitics):
+
+.. code-block:: text
+
+   u_decode_path/u_align -> u_matrix_store/u_ram_4   1   -29.2  u_decode_path/u_align/store_wr_en$_SDFF_PP0_/QN -> u_matrix_store/u_ram_4/u_macro/wd_in[14]
+
+After (``cts-11``), nothing of the write path fails:
+
+.. code-block:: text
+
+   Setup WNS at SS                    -0.4 ps
+   Setup TNS at SS                    -0.6 ps
+   u_decode_path/u_align -> u_decode_path/u_align   2   -0.4  u_decode_path/u_align/cordic_state[339]$_DFF_P_/QN -> u_decode_path/u_align/cordic_state[258]$_DFF_P_/D
+
+Synthesis keeps the six copies (``wdata_select_q[0]`` to ``[5]`` in ``1_2_yosys.v``). The bench
+passes, 16 of 16 runs, and the function checks of CI (lock, design, bench, coverage, mutants)
+pass on the new RTL with the same eight surviving mutants as before.
+
+=========================================  =============  =============
+Figure                                     ``cts-09``     ``cts-11``
+=========================================  =============  =============
+Synthesized cells, in all                  145,795        146,423
+Setup WNS after detailed placement (ps)    -62.7          -12.3
+Setup WNS after the tree and repair (ps)   -29.2          -0.4
+Standard cells after the tree              167,293        174,554
+Standard-cell area after the tree (um2)    24,763         25,267
+Utilization after the tree                 54.3%          55.0%
+Hold endpoints failing before repair       8,421          7,860
+Hold buffers inserted after the tree       1,609          680
+Hold left after repair, worst (ps)         -87.9          -116.1
+Hold left after repair, total (ns)         -12.692        -0.438
+=========================================  =============  =============
+
+The hold left after the tree is now one lane register, ``g_lane[1].u_lane/r_sin[22]``, at
+-116.1 ps, where the repair stopped with ``RSZ-0064``; the total fell from -12.7 ns to
+-0.44 ns.
+
+Global-route layer adjustments
+------------------------------
+
+The trial route's violations lay 56% on M2 and 27% on M3 (``route-10``), so M2 and M3 were
+derated more at global route. The four tries, each from the same ``4_cts.odb`` of ``cts-11``:
+
+=======  ===================================  =====================  =============================
+Run      Adjustment (M2, M3, M4, M5, M6, M7)  Time                   Result
+=======  ===================================  =====================  =============================
+grt-11   0.55, 0.45, 0.25, 0.15, 0.15, 0.15   83 min, 2 x 30 passes  332 overflow left (GRT-0116)
+grt-11b  0.40, 0.35, 0.25, 0.15, 0.15, 0.15   74 min, 2 x 30 passes  14 overflow left (GRT-0116)
+grt-11c  0.25 on every layer (platform)       67 min, stopped        overflow left after 30 passes; stopped in the second 30 once grt-11d had passed
+grt-11d  0.40, 0.35, 0.10, 0.15, 0.10, 0.15   25 min, 14 passes      no overflow
+=======  ===================================  =====================  =============================
+
+``grt-11`` moved demand off M2 (548,181 to 350,403) and M3 (738,069 to 613,121), but the total
+rose from 2.25 to 2.44 million and the overflow stood on the horizontal layers, 100 on M4 and 187
+on M6:
+
+.. code-block:: text
+
+   M2              840034        350403           41.71%             2 /  0 / 17
+   M3             1417672        613121           43.25%             0 /  1 /  5
+   M4             1602779        568359           35.46%             2 /  0 / 100
+   M5             1909659        513046           26.87%             1 /  1 / 16
+   M6             1382829        287798           20.81%             2 /  0 / 187
+   M7             1479789        103917            7.02%             1 /  1 /  7
+   Total          8632762       2436644           28.23%             8 /  3 / 332
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Every overflowing cell of ``grt-11``'s congestion report lies between x = 175 and 242 um and
+y = 0 and 70 um, that is in and beside the pin channel of the middle matrix-store pair, the
+channel that carries the write data ``u_matrix_store/macro_wdata`` and the read data
+``store_rd_data`` of two macros together with the ``wd_in`` hold buffers. For example:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+   srcs: net:_023409_ ... net:u_matrix_store\/macro_wdata\[457\] net:u_matrix_store\/macro_wdata\[458\] ...
+   comment: capacity:19 usage:20 overflow:1
+   bbox = (218.3100, 62.7000) - (218.8800, 63.2700) on Layer -
+
+The router's first iteration on ``route-10`` also left the most DRC markers of the deck near
+(218, 63) um (``09-first-gds.rst``). The channel, not the M2 and M3 share of the whole block,
+is what limits global routing.
+
+With the frozen RTL, the platform's 0.25 had needed 23 passes (``grt-09``); with the enable's
+copies it did not end in 30 (``grt-11c``). The next try, ``grt-11d``, therefore kept M2 and M3
+derated and gave the horizontal layers M4 and M6 room, at 0.10. It ended with no overflow after
+14 passes, in 25 minutes against 74 to 83 for the others, with less demand in all than
+``grt-09`` and M5 to M7 at 5 to 17%:
+
+.. code-block:: text
+
+   M2             1181897        459733           38.90%             0 /  0 /  0
+   M3             1733722        656464           37.86%             0 /  0 /  0
+   M4             1803737        456120           25.29%             0 /  0 /  0
+   M5             1909659        306632           16.06%             0 /  0 /  0
+   M6             1569201        264374           16.85%             0 /  0 /  0
+   M7             1479789         66701            4.51%             0 /  0 /  0
+   Total          9678005       2210024           22.84%             0 /  0 /  0
+   [INFO ANT-0002] Found 0 net violations.
+
+``flow/grt_setup.tcl`` now holds ``grt-11d``'s figures (commit 281cb18). The tries ``grt-11b``
+to ``grt-11d`` ran ORFS's global-route step directly with their own hook file, on copies of
+``cts-11``'s results; ``grt-11d``'s hook holds the same commands as the committed one.

@@ -18,7 +18,9 @@ The placement picture of run `cts-08` is `runs/images/cts.png`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
-RTL freeze). With the M1 to M2 rail cuts thinned to one every 0.54 um, detailed routing now
+RTL freeze). One change after freeze, commit 4c0c13a, gives each matrix-store macro its own copy
+of the store write enable, since the one register failed setup at global route and sign-off (see
+the plan, section Changes after freeze); the final database below is still that of the frozen RTL. With the M1 to M2 rail cuts thinned to one every 0.54 um, detailed routing now
 finishes its first iteration in 37 GB (run `route-09`, see `runs/09-first-gds.rst`), where it ran out of
 the machine's 48 GB before. Each later iteration takes about an hour, so the final database is a trial route (`make
 flow-final FLOW_ROUTE_TRIAL=1`, run `route-10`): the router's first iteration only, which leaves
@@ -43,9 +45,9 @@ simulation is open on `reg_irq` with the interrupt enable written.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -620.3 ps on 755 endpoints in func, extracted from the trial route, on the store write enable into the matrix store; -29.2 ps after the tree with placement parasitics | `route-10` sign-off, 8d96397; `cts-09`, 0215174 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -620.3 ps on 755 endpoints in func, extracted from the trial route, on the store write enable into the matrix store; -29.2 ps after the tree with placement parasitics; with the enable's copies, -0.4 ps after the tree (not yet routed) | `route-10` sign-off, 8d96397; `cts-09`, 0215174; `cts-11`, 4c0c13a |
 | Hold at SS and FF, every mode | no violation | sign-off on the trial route: func -26.8 ps at FF (71 endpoints), capture -67.1 ps at SS and 633 endpoints at FF, shift -54.3 ps at FF (37); func and bist at SS meet hold | `route-10` sign-off, 8d96397 |
-| Synthesized cells, buffers and ties aside | at most 150,000 | 145,795 in all | `place-06`, 6c091e2 |
+| Synthesized cells, buffers and ties aside | at most 150,000 | 145,795 in all; 146,423 with the enable's copies | `place-06`, 6c091e2; `place-11`, 4c0c13a |
 | Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,283 placed; 167,293 standard cells in the final database, taps and fillers aside | `place-09`, 0215174; `route-10`, 8d96397 |
 | Utilization | 53% | 50.9% placed, 54.3% in the final database | `place-09`, 0215174; `route-10`, 8d96397, own layout check |
 | Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-10`, 8d96397, own layout check |
