@@ -10,10 +10,10 @@ clocks.
 
 ![Routed layout](runs/images/route.png)
 
-The picture shows run `route-10` (commit 8d96397), the GDS after the trial route, drawn by
+The picture shows run `route-11` (commit 281cb18), the GDS after the trial route, drawn by
 `flow/gds_image.py`: the routing layers M2 to M7 (M7 in red on top), the power stripes of M8
 and M9 as outlines, and the ten SRAM macros along the south edge, whose model has no layout.
-The placement picture of run `cts-08` is `runs/images/cts.png`.
+The dense M7 columns over the macros' pin channels carry their read and write data north. The placement picture of run `cts-08` is `runs/images/cts.png`.
 
 ## Status
 
