@@ -39,7 +39,7 @@ Standard cells after the tree              167,293        174,554
 Standard-cell area after the tree (um2)    24,763         25,267
 Utilization after the tree                 54.3%          55.0%
 Hold endpoints failing before repair       8,421          7,860
-Hold buffers inserted after the tree       1,609          680
+Hold buffers after the tree (RSZ-0032)     1,609          680
 Hold left after repair, worst (ps)         -87.9          -116.1
 Hold left after repair, total (ns)         -12.692        -0.438
 =========================================  =============  =============
@@ -47,6 +47,11 @@ Hold left after repair, total (ns)         -12.692        -0.438
 The hold left after the tree is now one lane register, ``g_lane[1].u_lane/r_sin[22]``, at
 -116.1 ps, where the repair stopped with ``RSZ-0064``; the total fell from -12.7 ns to
 -0.44 ns.
+
+``RSZ-0032``'s count is not the count of cells: the final database of ``route-11`` holds 25,082
+instances named ``hold<N>`` (1,829.0 um2, 7.24% of the standard-cell area), against 18,018
+(5.30%) in ``route-10``. The hold buffers are within the 8% limit but near it; where the extra
+7,064 come from was not traced in this run.
 
 Global-route layer adjustments
 ------------------------------
@@ -114,3 +119,63 @@ derated and gave the horizontal layers M4 and M6 room, at 0.10. It ended with no
 ``flow/grt_setup.tcl`` now holds ``grt-11d``'s figures (commit 281cb18). The tries ``grt-11b``
 to ``grt-11d`` ran ORFS's global-route step directly with their own hook file, on copies of
 ``cts-11``'s results; ``grt-11d``'s hook holds the same commands as the committed one.
+
+Trial route ``route-11``
+------------------------
+
+From ``grt-11d`` the flow ran the trial route, fill, final report and GDS
+(``make flow-final FLOW_ROUTE_TRIAL=1``, commit 281cb18, twelve routing threads):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 56669.
+   Elapsed time: 43:19.26[h:]min:sec. CPU time: user 27760.79 sys 621.56 (1091%). Peak memory: 41772220KB.
+
+=========================================  ===============  ===============
+Figure                                     ``route-10``     ``route-11``
+=========================================  ===============  ===============
+Router's first iteration (minutes)         57               43
+Peak memory (GB)                           41.0             41.8
+Violations after the first iteration       56,557           56,669
+Share on M2, M3, M4 (40,000 listed)        56%, 27%, 10%    51%, 25%, 15%
+Listed violations in the middle channel    1,771            5,721
+=========================================  ===============  ===============
+
+The layer adjustments moved violations from M2 and M3 to M4, and into the middle matrix-store
+channel (x = 175 to 242 um, y under 70 um), where M4 now carries more of the global wires; the
+count after the first iteration is the same. So the first iteration's violations are not set by
+the global layer shares: they are local, and the channel is their largest single source. The next
+step is room in that channel (a wider channel, or the write-data multiplexers and ``wd_in`` hold
+buffers kept out of it), judged at global route and by the first iteration's count there.
+The database of ``route-11`` is the final database from here on.
+
+Sign-off timing of ``route-11``
+-------------------------------
+
+Only the slack check ran on ``route-11``, for the func variant
+(``signoff run signoff/triglav_bfd.toml -j 12 --only slack -D power=func``, 28 minutes); its
+summary is ``runs/timing/route-11.rst``. In ps, failing endpoints in brackets:
+
+====================  =====================  =====================  =====================
+Mode                  Setup at SS            Hold at SS             Hold at FF
+====================  =====================  =====================  =====================
+func                  -160.9 (200)           -74.9 (58)             -36.3 (69)
+bist                  -160.9 (188)           -74.9 (58)             -36.3 (69)
+shift                 +595.6                 -105.1 (13)            -110.1 (39)
+capture               +1308.8                -105.1 (18)            -110.1 (202)
+====================  =====================  =====================  =====================
+
+Against ``route-10`` (``runs/timing/route-10.rst``), setup at SS went from -620.3 ps on 755
+endpoints to -160.9 ps on 200, and TT and FF now meet setup (-278.7 and -147.0 before). The store
+write enable is gone from the worst paths; the worst are the memory BIST's mismatch registers
+and aligned rows into ``wd_in``, on a trial route whose shorts load nets. Hold got worse in shift
+and capture, -105 to -110 ps between the matrix store's read registers, and at SS in func, where
+the macros' ``rd_out`` into their read registers miss by 74.9 ps on views that are typical only.
+The routing, DRC, LVS, clocks and electrical checks did not run on ``route-11``; their rows in
+``signoff/pending`` give ``route-10``'s figures.
+
+Own checks on ``route-11``: the layout check passes all eight items (chains of 1,621 to 1,622
+flops, 25.0% a phase, SLVT 3.4%, hold buffers 7.24%, utilization 55.0%, outline 1.501:1), the
+scan description was generated again, and the scan shift simulation passes on all 16 chains of
+``6_final.v`` (Verilator build 1,156 s), with its self-test failing the two corrupted chains as it
+should. The four-state reset simulation did not run on ``route-11``.

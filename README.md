@@ -20,15 +20,23 @@ The dense M7 columns over the macros' pin channels carry their read and write da
 The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
 RTL freeze). One change after freeze, commit 4c0c13a, gives each matrix-store macro its own copy
 of the store write enable, since the one register failed setup at global route and sign-off (see
-the plan, section Changes after freeze); the final database below is still that of the frozen RTL. With the M1 to M2 rail cuts thinned to one every 0.54 um, detailed routing now
-finishes its first iteration in 37 GB (run `route-09`, see `runs/09-first-gds.rst`), where it ran out of
-the machine's 48 GB before. Each later iteration takes about an hour, so the final database is a trial route (`make
-flow-final FLOW_ROUTE_TRIAL=1`, run `route-10`): the router's first iteration only, which leaves
-56,557 routing violations, 8,640 of them shorts. Fill, the GDS and `signoff run` for both power
-variants have run on it (see `runs/timing/route-10.rst` for setup and hold in every mode and corner), and so have the own checks.
-It is not a clean layout: sign-off's LVS finds 3,280 shorts, and the timing, power and IR figures
-of this layout are not figures of a clean route. No timing, power, IR, DRC or LVS figure below is a sign-off
-figure. Every open item is listed in `signoff/pending` with its figure and cause.
+the plan, section Changes after freeze).
+
+Detailed routing takes about 45 to 60 minutes and 41 GB for its first iteration and about an hour
+for each later one, so the final database is still a trial route (`make flow-final
+FLOW_ROUTE_TRIAL=1`): the router's first iteration only. The final database is now run
+`route-11` (commit 281cb18, see `runs/11-write-select-and-layers.rst`): the RTL with the enable's
+copies, and global routing with new layer adjustments, which ended with no overflow where the
+platform's did not. Its first iteration leaves 56,669 routing violations, as many as `route-10`'s
+56,557 on the frozen RTL; the middle matrix-store pin channel is their largest single source.
+Sign-off's slack check alone ran on it (see `runs/timing/route-11.rst`): setup -160.9 ps at SS
+in func on 200 endpoints, against -620.3 ps on 755 on `route-10`, with TT and FF met; hold
+-74.9 ps at SS in func and -110.1 ps at FF in shift and capture. The other sign-off checks ran
+whole on `route-10` only (below). The own layout check and the scan shift simulation pass on
+`route-11`; the four-state reset simulation did not run on it.
+It is not a clean layout, and no timing, power, IR, DRC or LVS figure below is a sign-off figure
+of a clean route. Every open item is listed in `signoff/pending` with its figure and cause; its
+rows still give the figures of `route-10`, the last database on which sign-off ran whole.
 
 A whole sign-off run of both power variants on the trial route (`route-10`, database of commit
 8d96397, see `runs/10-whole-signoff.rst`) ran every check and wrote `runs/signoff.csv`. These
@@ -45,21 +53,21 @@ simulation is open on `reg_irq` with the interrupt enable written.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -620.3 ps on 755 endpoints in func, extracted from the trial route, on the store write enable into the matrix store; -29.2 ps after the tree with placement parasitics; with the enable's copies, -0.4 ps after the tree (not yet routed) | `route-10` sign-off, 8d96397; `cts-09`, 0215174; `cts-11`, 4c0c13a |
-| Hold at SS and FF, every mode | no violation | sign-off on the trial route: func -26.8 ps at FF (71 endpoints), capture -67.1 ps at SS and 633 endpoints at FF, shift -54.3 ps at FF (37); func and bist at SS meet hold | `route-10` sign-off, 8d96397 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -160.9 ps on 200 endpoints in func, extracted from the trial route (memory BIST mismatch registers, aligned rows into `wd_in`); -620.3 ps on 755 before the enable's copies; -0.4 ps after the tree | `route-11` sign-off slack check, 281cb18; `route-10` sign-off, 8d96397; `cts-11`, 4c0c13a |
+| Hold at SS and FF, every mode | no violation | sign-off on the trial route: func -74.9 ps at SS (58 endpoints) and -36.3 ps at FF (69); shift and capture -105.1 ps at SS and -110.1 ps at FF (202 in capture) | `route-11` sign-off slack check, 281cb18 |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 145,795 in all; 146,423 with the enable's copies | `place-06`, 6c091e2; `place-11`, 4c0c13a |
-| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,283 placed; 167,293 standard cells in the final database, taps and fillers aside | `place-09`, 0215174; `route-10`, 8d96397 |
-| Utilization | 53% | 50.9% placed, 54.3% in the final database | `place-09`, 0215174; `route-10`, 8d96397, own layout check |
-| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-10`, 8d96397, own layout check |
-| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-10`, 8d96397, own layout check |
-| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-10`, 8d96397, own layout check |
-| SLVT share | at most 25% of instances | 3.7% | `route-10`, 8d96397, own layout check |
-| Hold buffers | under 8% of cell area | 5.30% (18,018 buffers, 1,313.5 um2) in the final database | `route-10`, 8d96397, own layout check |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,686 placed; 174,554 standard cells in the final database, taps and fillers aside | `place-11`, 4c0c13a; `route-11`, 281cb18 |
+| Utilization | 53% | 51.0% placed, 55.0% in the final database | `place-11`, 4c0c13a; `route-11`, 281cb18, own layout check |
+| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-11`, 281cb18, own layout check |
+| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-11`, 281cb18, own layout check |
+| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-11`, 281cb18, own layout check |
+| SLVT share | at most 25% of instances | 3.4% | `route-11`, 281cb18, own layout check |
+| Hold buffers | under 8% of cell area | 7.24% (25,082 buffers, 1,829.0 um2) in the final database, against 5.30% in `route-10` | `route-11`, 281cb18, own layout check |
 | Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 42 to 119 ps spread within a tree (placement parasitics) | `cts-09`, 0215174, tree report |
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | `make ci` on a clean clone of 07e68a7 |
 | Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | `make ci` on a clean clone of 07e68a7 |
-| Global-route overflow | none | 0, 24% of the tracks used | `grt-09`, 0215174 |
-| Detailed route | clean | not clean: 56,557 violations after the router's first iteration (trial route); one hour for each later iteration | `route-10`, 8d96397; `route-09`, 0215174 |
+| Global-route overflow | none | 0, 22.8% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-11d`, 281cb18; `grt-11c`, c8213bd |
+| Detailed route | clean | not clean: 56,669 violations after the router's first iteration (trial route); about an hour for each later iteration | `route-11`, 281cb18; `route-09`, 0215174 |
 | Static IR drop | 2.4% func, 3% shift | func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%; the check passes in both variants (static, on the trial route) | `route-10` sign-off, 8d96397 |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of the trial route (sign-off gate-level check, no cell delays) | `route-10` sign-off, 8d96397 |
 
