@@ -87,11 +87,16 @@ simulation is open on `reg_irq` with the interrupt enable written.
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
 has changed. In run `final-09` (commit 0215174, eight threads) synthesis, floorplan and
 placement took 21 minutes, the clock tree with its repair 18, and global routing without repair
-32. Detailed routing with twelve threads takes about 49 minutes and 40 GB for its first
-iteration and about an hour for each later one, so a full route has not yet run to its end; the
-trial route of run `route-10` stops after the first, and fill, final report and GDS then take
-about 10 minutes. `signoff run` of both power variants side by side, six jobs each, took over an hour on the trial route (`route-10`), and the own checks about 45 minutes, most of it the Verilator build of the scan shift simulation. With the final database a trial route, pass
-`FLOW_ROUTE_TRIAL=1` to `make signoff` and `make own-checks` as well, or make starts a full route.
+32; with the layer adjustments of commit 281cb18 global routing took 25 (`grt-11d`). Detailed
+routing with twelve threads takes 43 to 57 minutes and 41 GB for its first iteration and about
+an hour for each later one, so a full route has not yet run to its end; the trial route stops
+after the first, and fill, final report and GDS then take about 10 minutes. A whole `signoff
+run` of both power variants side by side, six jobs each, took 87 minutes on the trial route
+(`route-10`), and holds about 11 GB a variant, so nothing larger than a global route fits beside
+two of them. The own checks take about 25 to 45 minutes, most of it the Verilator build of the
+scan shift simulation. With the final database a trial route, pass `FLOW_ROUTE_TRIAL=1` to every
+target that depends on it (`make signoff`, `own-checks`, `flow-route-image`, `scan-description`),
+or make starts a full route.
 
 `build/` holds every result and is not committed. Make it a link to a folder under
 `/var/cache` if you want results to outlive the checkout.
