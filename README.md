@@ -33,7 +33,8 @@ Sign-off's slack check alone ran on it (see `runs/timing/route-11.rst`): setup -
 in func on 200 endpoints, against -620.3 ps on 755 on `route-10`, with TT and FF met; hold
 -74.9 ps at SS in func and -110.1 ps at FF in shift and capture. The other sign-off checks ran
 whole on `route-10` only (below). The own layout check and the scan shift simulation pass on
-`route-11`; the four-state reset simulation did not run on it.
+`route-11`, and the four-state reset simulation leaves `reg_irq` unknown with the interrupt
+enable written, as on `route-10`.
 It is not a clean layout, and no timing, power, IR, DRC or LVS figure below is a sign-off figure
 of a clean route. Every open item is listed in `signoff/pending` with its figure and cause; its
 rows still give the figures of `route-10`, the last database on which sign-off ran whole.
