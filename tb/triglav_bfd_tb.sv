@@ -60,6 +60,9 @@ module triglav_bfd_tb;
 
   localparam int BIST_OPERATIONS = 8 * 10 * 256;
 
+  // the plan's throughput target for back-to-back 4x4 MU reports at Ng = 4
+  localparam real TARGET_CYCLES_PER_GROUP = 18.0;
+
   // ports
   logic         core_clk    = 1'b0;
   logic         core_rst_n  = 1'b0;
@@ -1140,6 +1143,9 @@ module triglav_bfd_tb;
     $display("FIGURE cycles_per_group %0.4f", cycles_per_group);
     $display("FIGURE window_start_ns %0.3f", group_time[start_index]);
     $display("FIGURE window_end_ns %0.3f", group_time[end_index]);
+    if (cycles_per_group > TARGET_CYCLES_PER_GROUP)
+      fail($sformatf("cycles_per_group %0.4f, the target is at most %0.1f", cycles_per_group,
+                     TARGET_CYCLES_PER_GROUP));
   endtask
 
   // output rate of each report at Ng = 16, for the record
