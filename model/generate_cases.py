@@ -23,8 +23,9 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
     __package__ = "model"
 
+from . import arith
 from .block import SentReport, run_stream
-from .decode import column_steps
+from .decode import LANE_STEPS, column_steps, dequantize
 from .report import Format, Report, Segment, pack
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -102,9 +103,69 @@ def with_unused_segment(segments, slot):
     return segments[:slot] + [Segment(-7, 0, 100, 50)] + segments[slot:]
 
 
+# Groups next to a rounding step of the lanes
+ROUNDING_MARGIN = 16
+
+
+def lane_column(trig, column_index, steps):
+    """Return one column after the given lane steps, before retirement."""
+    column = [[0, 0] for _ in range(4)]
+    column[column_index][0] = arith.UNITY
+    for step in steps:
+        if step[0] == "G":
+            arith.givens(column, step[1], step[2], trig[f"psi{step[2]}{step[1]}"])
+        else:
+            arith.diagonal(column, step[1], {row: trig[f"phi{row}{step[1]}"] for row in range(step[1], 4)})
+    return column
+
+
+def below_rounding_step(value):
+    """True when a lane sum up to ROUNDING_MARGIN higher rounds one higher and retires differently."""
+    rounded = arith.rnd14(value)
+    if rounded == 32767 or ((value + 8192) & 16383) < 16384 - ROUNDING_MARGIN:
+        return False
+    return arith.retire(rounded + 1) != arith.retire(rounded)
+
+
+def rounding_codes(fmt, generator, row, part):
+    """Return the angle codes of a group whose last lane step leaves one sum below a rounding step.
+
+    The last step is D1, in which row r takes phi_r1 alone. The columns before it are rebuilt
+    once, and phi_r1 is then swept until part 0 (real) or 1 (imaginary) of the row's sum lies
+    just below a rounding step in some column.
+    """
+    widths = [fmt.angle_width(name) for name in fmt.angle_names]
+    index = fmt.angle_names.index(f"phi{row}1")
+    while True:
+        codes = [generator.randrange(1 << width) for width in widths]
+        trig = {name: arith.lookup(phase) for name, phase in dequantize(fmt, codes).items()}
+        columns = [lane_column(trig, column, LANE_STEPS[fmt.nc][:-1]) for column in range(fmt.nc)]
+        for code in range(1 << widths[index]):
+            cosine, sine = arith.lookup(arith.phi_index(code, fmt.phi_bits))
+            for column in columns:
+                real, imag = column[row - 1]
+                value = cosine * real - sine * imag if part == 0 else sine * real + cosine * imag
+                if below_rounding_step(value):
+                    codes[index] = code
+                    return codes
+
+
+def rounding_groups(fmt, generator):
+    """Return codes for every group, each group twice in a row so that both lanes decode it."""
+    places = [(row, part) for row in (1, 2, 3) for part in (0, 1)]
+    result = []
+    while len(result) < fmt.groups:
+        row, part = places[len(result) // LANES % len(places)]
+        codes = rounding_codes(fmt, generator, row, part)
+        result += [list(codes) for _ in range(LANES)]
+    return result[:fmt.groups]
+
+
 # Report contents
 def random_codes(fmt, generator, style):
     widths = [fmt.angle_width(name) for name in fmt.angle_names]
+    if style == "rounding":
+        return rounding_groups(fmt, generator)
     if style == "constant":
         codes = [generator.randrange(1 << width) for width in widths]
         return [list(codes) for _ in range(fmt.groups)]
@@ -221,6 +282,15 @@ def case_bist_idle(generator):
     return [send(Format(3, 16, 2, he20(16)), generator)]
 
 
+def case_corners(generator):
+    # Each one-group report follows another report, because both of its tones leave the tone
+    # walk before its first beat reaches the output register.
+    reports = [send(Format(4, 4, 3, he80(4)), generator, style="rounding")]
+    for nc, codebook in ((1, 0), (2, 1), (3, 2), (4, 3)):
+        reports.append(send(Format(nc, 4, codebook, [Segment(40, 1, 40, 41)]), generator))
+    return reports
+
+
 CASES = {
     "workload": (case_workload, "three back-to-back 4x4 MU reports of 512 groups at Ng = 4"),
     "formats": (case_formats, "every Nc and codebook, Ng 4 and 16, 20 to 320 MHz tone maps"),
@@ -230,6 +300,7 @@ CASES = {
     "shift": (case_shift, "one 4x2 report on a 20 MHz map"),
     "short": (case_short, "two small reports of different formats"),
     "bist_idle": (case_bist_idle, "one small 4x3 report"),
+    "corners": (case_corners, "lane sums next to a rounding step, then one-group reports of two tones"),
 }
 
 
