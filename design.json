@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=shift",
       "+test=formats",
-      "+test=mixed",
+      "+test=mixed +then=corners",
       "+test=errors",
       "+test=ring",
       "+test=stalls +seed=1",

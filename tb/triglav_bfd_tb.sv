@@ -131,6 +131,7 @@ module triglav_bfd_tb;
   // run settings
   string   test_name   = "workload";
   string   case_name   = "";
+  string   then_case   = "";
   int      seed        = 1;
   real     core_period = 1.0416;
   realtime watchdog_ns = 100000.0;
@@ -866,6 +867,8 @@ module triglav_bfd_tb;
   int          expected_done    = 0;
   int          expected_dropped = 0;
   logic [31:0] expected_avg_snr = '0;
+  int          case_done_base    = 0;
+  int          case_dropped_base = 0;
 
   // CONTROL.START for a report whose format is written; its output becomes due
   task automatic start_report(input int report);
@@ -1003,12 +1006,14 @@ module triglav_bfd_tb;
   endtask
 
   task automatic check_case_totals();
+    int done;
+    int dropped;
+    done    = expected_done - case_done_base;
+    dropped = expected_dropped - case_dropped_base;
     if (first_report == 0 && report_span == report_total) begin
-      if (expected_done != int'(summary[3]) || expected_dropped != int'(summary[4]) ||
-          expected_avg_snr !== summary[5])
+      if (done != int'(summary[3]) || dropped != int'(summary[4]) || expected_avg_snr !== summary[5])
         fail($sformatf("bench totals done %0d dropped %0d AVG_SNR %08h disagree with summary.hex %0d %0d %08h",
-                       expected_done, expected_dropped, expected_avg_snr, summary[3], summary[4],
-                       summary[5]));
+                       done, dropped, expected_avg_snr, summary[3], summary[4], summary[5]));
     end
   endtask
 
@@ -2060,17 +2065,53 @@ module triglav_bfd_tb;
     check_idle(32'h0, 32'h0);
   endtask
 
+  // Second case
+
+  // every report of the +then case after the run, back to back with mtx_ready high
+  task automatic run_then_case();
+    if (then_case == "" || failed)
+      return;
+    note($sformatf("then: case %s after the run", then_case));
+
+    // load its tables in place of the run's own
+    case_name = then_case;
+    load_case();
+    if (failed)
+      return;
+    first_report  = 0;
+    report_span   = report_total;
+    format_loaded = -1;
+    foreach (report_streamed[index])
+      report_streamed[index] = 1'b0;
+
+    // count its totals from here, and give the watchdog its traffic
+    case_done_base    = expected_done;
+    case_dropped_base = expected_dropped;
+    watchdog_ns += 2.0 * real'(traffic_estimate()) * core_period;
+    run_case(0, READY_HIGH);
+  endtask
+
   // Main
 
+  // The deadline may move on while the watchdog waits, when a run loads a second case.
   initial begin : watchdog
     wait (setup_done);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name, watchdog_ns));
   end
 
+  // core cycles that the loaded reports need, with margin
+  function automatic longint traffic_estimate();
+    longint groups;
+    groups = 0;
+    for (int report = first_report; report < first_report + report_span; report++)
+      groups += groups_of(report);
+    return 40 * groups + 4 * longint'(summary[2]) + 4000 * report_span + 20000;
+  endfunction
+
   // plusargs, case tables and watchdog
   task automatic setup_run();
-    longint groups;
     longint estimate;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2078,6 +2119,8 @@ module triglav_bfd_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0416;
+    if (!$value$plusargs("then=%s", then_case))
+      then_case = "";
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "stalls":                      case_name = "short";
@@ -2112,10 +2155,7 @@ module triglav_bfd_tb;
     end
 
     // watchdog from the size of the traffic
-    groups = 0;
-    for (int report = first_report; report < first_report + report_span; report++)
-      groups += groups_of(report);
-    estimate = 40 * groups + 4 * longint'(summary[2]) + 4000 * report_span + 20000;
+    estimate = traffic_estimate();
     case (test_name)
       "errors":    estimate += 2060 * 150;
       "formats":   estimate *= 2;
@@ -2149,6 +2189,7 @@ module triglav_bfd_tb;
           default:     fail($sformatf("unknown run %s", test_name));
         endcase
       end
+      run_then_case();
       finish_run();
     end
   end
