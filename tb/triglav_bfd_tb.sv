@@ -2093,10 +2093,11 @@ module triglav_bfd_tb;
 
   // Main
 
-  // The deadline may move on while the watchdog waits, when a run loads a second case.
+  // The deadline may move on while the watchdog waits, when a run loads a second case. It is
+  // kept to the nanosecond, because a wait for the remainder of a picosecond rounds to zero.
   initial begin : watchdog
     wait (setup_done);
-    while ($realtime < watchdog_ns)
+    while (watchdog_ns - $realtime >= 1.0)
       #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: run %s not finished after %0.0f ns", test_name, watchdog_ns));
   end
