@@ -65,8 +65,8 @@ simulation is open on `reg_irq` with the interrupt enable written.
 | SLVT share | at most 25% of instances | 3.4% | `route-11`, 281cb18, own layout check |
 | Hold buffers | under 8% of cell area | 7.24% (25,082 buffers, 1,829.0 um2) in the final database, against 5.30% in `route-10` | `route-11`, 281cb18, own layout check |
 | Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 42 to 119 ps spread within a tree (placement parasitics) | `cts-09`, 0215174, tree report |
-| Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | `make ci` on a clean clone of 07e68a7 |
-| Mutants caught | 85% of 30, 70% of 20 more | 86.7% and 80% | `make ci` on a clean clone of 07e68a7 |
+| Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | sign-off function checks, 042b3ca |
+| Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (86.7% and 80% before the bench caught three survivors); five survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (lock, design, bench, mutants, coverage), 042b3ca |
 | Global-route overflow | none | 0, 22.8% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-11d`, 281cb18; `grt-11c`, c8213bd |
 | Detailed route | clean | not clean: 56,669 violations after the router's first iteration (trial route); about an hour for each later iteration | `route-11`, 281cb18; `route-09`, 0215174 |
 | Static IR drop | 2.4% func, 3% shift | func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%; the check passes in both variants (static, on the trial route) | `route-10` sign-off, 8d96397 |
