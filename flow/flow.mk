@@ -34,10 +34,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # an earlier stage's inputs changes, never on a date alone. The flow's
 # command-line settings count as synthesis inputs (FLOW_ARGS_synth), so that
 # this file's stage rules can change without a new synthesis.
+# The testbench's entry in design.json is left out, so that a new bench run
+# reruns no stage.
 FLOW_DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
-FLOW_INPUTS_synth     = design.json $(FLOW_DESIGN_FILES) constraints/flow.sdc constraints/*.tcl flow/constraints.tcl \
+FLOW_DESIGN_KEYS  = $(shell python3 -c "import hashlib, json; d = json.load(open('design.json')); d.pop('bench'); print(hashlib.sha256(json.dumps(d, sort_keys=True).encode()).hexdigest())")
+FLOW_INPUTS_synth     = $(FLOW_DESIGN_FILES) constraints/flow.sdc constraints/*.tcl flow/constraints.tcl \
                         $(FLOW_CONFIG) flow/synth_keep.tcl
-FLOW_ARGS_synth       = $(FLOW_DONT_USE)
+FLOW_ARGS_synth       = $(FLOW_DONT_USE) $(FLOW_DESIGN_KEYS)
 FLOW_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sha flow/keep_clock_muxes.tcl flow/floorplan.tcl flow/pins.tcl pins/north.order \
                         flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_INPUTS_place     = $(FLOW_STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl
