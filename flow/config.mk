@@ -82,7 +82,14 @@ export IO_PLACER_V       = M5
 # Placement
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.62
+
+# Pad every cell by a site on each side to leave room for pin access on M2,
+# where the router's first iteration leaves half of its violations. The
+# padding alone takes the placed cells from 51% to about 60% of the free
+# area, so the density target is raised above that.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY          = 0.66
 export POST_GLOBAL_PLACE_TCL  = $(TRIGLAV_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(TRIGLAV_FLOW)/place_report.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TRIGLAV_FLOW)/repair_report.tcl
