@@ -58,9 +58,13 @@ export POST_FLOORPLAN_TCL  = $(TRIGLAV_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS      = $(TRIGLAV_FLOW)/pins.tcl
 export TRIGLAV_NORTH_ORDER = $(TRIGLAV_ROOT)/pins/north.order
 
-# Macros: one row flush south, pairs face to face across an 18 um channel
+# Macros: one row flush south, pairs face to face across a 24 um channel
+# An 18 um channel filled with logic and hold buffers left every violation of
+# the full route's fifth iteration in the middle matrix-store channel
+# (route-12), so the channels are wider and the logic in them is capped.
 export MACRO_PLACEMENT_TCL = $(TRIGLAV_FLOW)/macro_place.tcl
-export TRIGLAV_MACRO_CHANNEL = 18.0
+export TRIGLAV_MACRO_CHANNEL = 24.0
+export TRIGLAV_CHANNEL_DENSITY = 30
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
