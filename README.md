@@ -22,19 +22,24 @@ RTL freeze). One change after freeze, commit 4c0c13a, gives each matrix-store ma
 of the store write enable, since the one register failed setup at global route and sign-off (see
 the plan, section Changes after freeze).
 
-Detailed routing takes about 45 to 60 minutes and 41 GB for its first iteration and about an hour
-for each later one, so the final database is still a trial route (`make flow-final
-FLOW_ROUTE_TRIAL=1`): the router's first iteration only. The final database is now run
-`route-11` (commit 281cb18, see `runs/11-write-select-and-layers.rst`): the RTL with the enable's
-copies, and global routing with new layer adjustments, which ended with no overflow where the
-platform's did not. Its first iteration leaves 56,669 routing violations, as many as `route-10`'s
-56,557 on the frozen RTL; the middle matrix-store pin channel is their largest single source.
-Sign-off's slack check alone ran on it (see `runs/timing/route-11.rst`): setup -160.9 ps at SS
-in func on 200 endpoints, against -620.3 ps on 755 on `route-10`, with TT and FF met; hold
--74.9 ps at SS in func and -110.1 ps at FF in shift and capture. The other sign-off checks ran
-whole on `route-10` only (below). The own layout check and the scan shift simulation pass on
-`route-11`, and the four-state reset simulation leaves `reg_irq` unknown with the interrupt
-enable written, as on `route-10`.
+The final database is still a trial route (`make flow-final FLOW_ROUTE_TRIAL=1`), the router's
+first iteration only: run `route-11` (commit 281cb18, see `runs/11-write-select-and-layers.rst`),
+the RTL with the enable's copies and global routing with new layer adjustments, which ended with
+no overflow where the platform's did not. Its first iteration leaves 56,669 routing violations,
+as many as `route-10`'s 56,557 on the frozen RTL, and the middle matrix-store pin channel is their
+largest single source. Sign-off's slack check alone ran on it (see `runs/timing/route-11.rst`):
+setup -160.9 ps at SS in func on 200 endpoints, against -620.3 ps on 755 on `route-10`, with TT
+and FF met, and hold -74.9 ps at SS in func and -110.1 ps at FF in shift and capture. The other
+sign-off checks ran whole on `route-10` only (below). The own layout check and the scan shift
+simulation pass on `route-11`, and the four-state reset simulation leaves `reg_irq` unknown with
+the interrupt enable written, as on `route-10`.
+
+The first full route of the same global route (`route-12`, see the run record First full
+detailed route) came down to 3,360 violations after five iterations and about four hours, every
+one of them in the middle matrix-store pin channel, and was stopped without a database. The
+floorplan now has wider pin channels with the logic in them capped, and cells are padded for pin
+access (commits c470179 and 51f8ddc). That floorplan has not yet been routed.
+
 It is not a clean layout, and no timing, power, IR, DRC or LVS figure below is a sign-off figure
 of a clean route. Every open item is listed in `signoff/pending` with its figure and cause; its
 rows still give the figures of `route-10`, the last database on which sign-off ran whole.
@@ -68,7 +73,7 @@ simulation is open on `reg_irq` with the interrupt enable written.
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | sign-off function checks, 042b3ca |
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (86.7% and 80% before the bench caught three survivors); five survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (lock, design, bench, mutants, coverage), 042b3ca |
 | Global-route overflow | none | 0, 22.8% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-11d`, 281cb18; `grt-11c`, c8213bd |
-| Detailed route | clean | not clean: 56,669 violations after the router's first iteration (trial route); about an hour for each later iteration | `route-11`, 281cb18; `route-09`, 0215174 |
+| Detailed route | clean | not clean: 56,669 violations after the router's first iteration (trial route); 3,360 after five iterations of a full route, all in the middle matrix-store pin channel, stopped without a database | `route-11`, 281cb18; `route-12`, 825dcff |
 | Static IR drop | 2.4% func, 3% shift | func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%; the check passes in both variants (static, on the trial route) | `route-10` sign-off, 8d96397 |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of the trial route (sign-off gate-level check, no cell delays) | `route-10` sign-off, 8d96397 |
 
@@ -89,9 +94,10 @@ Each flow stage reruns only when the content of its inputs, or of an earlier sta
 has changed. In run `final-09` (commit 0215174, eight threads) synthesis, floorplan and
 placement took 21 minutes, the clock tree with its repair 18, and global routing without repair
 32; with the layer adjustments of commit 281cb18 global routing took 25 (`grt-11d`). Detailed
-routing with twelve threads takes 43 to 57 minutes and 41 GB for its first iteration and about
-an hour for each later one, so a full route has not yet run to its end; the trial route stops
-after the first, and fill, final report and GDS then take about 10 minutes. A whole `signoff
+routing with twelve threads takes 43 to 57 minutes and 41 GB for its first iteration, and on
+`route-12` 61, 48, 33, 19 and 15 minutes for the next five, with a peak of 44 GB. No full route
+has yet run to its end. The trial route stops after the first iteration, and fill, final report
+and GDS then take about 10 minutes. A whole `signoff
 run` of both power variants side by side, six jobs each, took 87 minutes on the trial route
 (`route-10`), and holds about 11 GB a variant, so nothing larger than a global route fits beside
 two of them. The own checks take about 25 to 45 minutes, most of it the Verilator build of the
