@@ -111,6 +111,27 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha | $(FLOW_RESULTS)/5_route
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# Timing ECO on the routed database
+# Repair reads the final report's parasitics in both corners, and only the
+# nets that it touches are routed again. Its database is a flow variant of
+# its own, finished and streamed like the base one.
+FLOW_ECO_RESULTS   = $(FLOW_WORK)/results/asap7/triglav_bfd/eco
+FLOW_INPUTS_eco    = $(FLOW_STAMPS)/finish.sha flow/eco.tcl
+FLOW_ECO_BUFFERS  ?= 2
+FLOW_ARGS_eco      = $(FLOW_ECO_BUFFERS)
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/finish.sha
+
+.PHONY: flow-eco
+flow-eco: $(FLOW_ECO_RESULTS)/6_final.gds
+
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(FLOW_ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ROUTE_THREADS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  TRIGLAV_ECO_INPUT=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+	  TRIGLAV_ECO_PARASITICS=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	  TRIGLAV_ECO_BUFFER_PERCENT=$(FLOW_ECO_BUFFERS) run
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # Floorplan and scan targets on the placed design, and the generated files
 flow-check: $(FLOW_RESULTS)/3_place.odb
 	python3 pins/gen_north_order.py --check
