@@ -86,6 +86,7 @@ simulation is open on `reg_irq` with the interrupt enable written.
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with setup and hold repair, global route with repair and antennas, detailed route and fill, and the final database, netlist and GDS |
+| `make flow-eco` | the timing ECO on the final database: hold repair on its extracted parasitics, the touched nets routed again, and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco` (not yet part of `make signoff`) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and `-D power=shift` side by side (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
 | `make own-checks` | the own checks on the final layout: chains, phases, SLVT and hold-buffer share, utilization and outline, the scan description, the scan shift simulation and the four-state reset simulation |
 | `make scan-description` | regenerate `doc/scan/` from the final database |
