@@ -738,14 +738,15 @@ Macro row
 
 The ten macros stand upright in one row, flush with the south core edge, in R0 and MY only,
 because their pins are on M4 along one long edge. They are paired face to face, MY on the west and
-R0 on the east of each pair, so each pair shares a 24 um pin channel. The report buffer's four
+R0 on the east of each pair, so each pair shares an 18 um pin channel. The report buffer's four
 macros are in the west and the matrix store's six in the east. The row is
-10 x 16.72 + 5 x 24 = 287 um wide and 84 um tall. Each channel carries 2 x 267 = 534 macro pins
+10 x 16.72 + 5 x 18 = 257 um wide and 84 um tall. Each channel carries 2 x 267 = 534 macro pins
 north on M3, M5 and M7, which together give 64 tracks per um. The pins need about 8.3 um of
-tracks, so a 24 um channel is about a third used before its power straps. The channels were
-18 um wide until run ``route-12``, whose full route left all of its last violations in the middle
-matrix-store channel, where the placer had put 7,179 cells (run record First full detailed
-route).
+tracks, so an 18 um channel is under half used before its power straps. The full route of run
+``route-12`` left all of its last violations in the middle matrix-store channel, where the placer
+had put 7,179 cells (run record First full detailed route). Channels of 24 um with the logic in
+them capped, tried with every cell padded by a site, failed detailed placement (run record Wider
+pin channels with capped logic), so the row keeps its 18 um channels for now.
 
 The logic regions follow the data flow from the report pins through the macros and back to the
 matrix pins. Ingest sits in the north-west under the report stream pins, the dequantizer and the
@@ -754,9 +755,7 @@ the matrix store, and the interpolator with the matrix output flops in the north
 matrix stream pins. The register port, the BIST control and the test logic sit along the west
 edge, and the wrapper logic of each macro in its channel. Soft placement blockages cover the north
 mouth of each channel, where the 384-bit read and the macro pins meet the logic above, so that
-only repair buffers go there. Below the mouth a partial blockage holds each channel to 30%
-placement density, about three times what the wrappers' read flops and hold buffers need, so
-that logic which only passes the macros stays out.
+only repair buffers go there.
 
 The north edge carries the 421 pins of both streams in the modem fabric channel's order, from west
 to east ``rpt_valid``, ``rpt_ready``, ``rpt_last``, ``rpt_data[0]`` to ``[127]``, then

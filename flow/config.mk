@@ -58,13 +58,9 @@ export POST_FLOORPLAN_TCL  = $(TRIGLAV_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS      = $(TRIGLAV_FLOW)/pins.tcl
 export TRIGLAV_NORTH_ORDER = $(TRIGLAV_ROOT)/pins/north.order
 
-# Macros: one row flush south, pairs face to face across a 24 um channel
-# An 18 um channel filled with logic and hold buffers left every violation of
-# the full route's fifth iteration in the middle matrix-store channel
-# (route-12), so the channels are wider and the logic in them is capped.
+# Macros: one row flush south, pairs face to face across an 18 um channel
 export MACRO_PLACEMENT_TCL = $(TRIGLAV_FLOW)/macro_place.tcl
-export TRIGLAV_MACRO_CHANNEL = 24.0
-export TRIGLAV_CHANNEL_DENSITY = 30
+export TRIGLAV_MACRO_CHANNEL = 18.0
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
@@ -86,14 +82,7 @@ export IO_PLACER_V       = M5
 # Placement
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-
-# Pad every cell by a site on each side to leave room for pin access on M2,
-# where the router's first iteration leaves half of its violations. The
-# padding alone takes the placed cells from 51% to about 60% of the free
-# area, so the density target is raised above that.
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PLACE_DENSITY          = 0.66
+export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(TRIGLAV_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(TRIGLAV_FLOW)/place_report.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TRIGLAV_FLOW)/repair_report.tcl

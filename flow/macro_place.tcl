@@ -66,13 +66,4 @@ foreach west $channels {
   create_blockage -region [list $west $mouth_low [expr { $west + $channel }] $mouth_high] -soft
 }
 
-# Cap the logic in the rest of each channel
-# The placer otherwise fills a channel with logic that only passes through,
-# and the macro pins then lose the tracks that they need. The macro wrappers'
-# read registers and hold buffers take about a tenth of a channel.
-foreach west $channels {
-  create_blockage -region [list $west $y [expr { $west + $channel }] $mouth_low] \
-    -max_density $::env(TRIGLAV_CHANNEL_DENSITY)
-}
-
 utl::info FLW 911 "Placed 10 macros in one row at y = $y with [llength $channels] channels of $channel um."

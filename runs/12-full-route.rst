@@ -5,7 +5,7 @@ Run ``route-12``, commit 825dcff (the flow of 281cb18): the detailed route of ``
 router's full 64 iterations, the first route of this block past the first iteration. Twelve
 threads, the same global route as ``route-11``. The run was stopped in its seventh iteration,
 after 3 hours 56 minutes, once its count fell by less than a fifth an iteration and every
-violation left lay in one pin channel, which a new floorplan addresses (below). It wrote no
+violation left lay in one pin channel, which needs a new floorplan (below). It wrote no
 database, so fill, GDS and sign-off did not run on it.
 
 Convergence
@@ -72,13 +72,13 @@ tracks that they need.
 Fix
 ---
 
-Commit 51f8ddc widens the five pin channels from 18 to 24 um (the row becomes
-10 x 16.72 + 5 x 24 = 287 um of the core's 328.6) and caps the placement density in each
-channel below its mouth at 30%, by a partial blockage, since the wrappers' read flops and hold
-buffers need about a tenth of a channel. Commit c470179, made before the marker map was read,
-pads every cell by one site on each side for pin access on M2 and raises the density target to
-0.66. Both go into the next run from synthesis, which is judged by the cells in the middle channel
-after placement and the tree and by the overflow at global route.
+Commit 51f8ddc widened the five pin channels from 18 to 24 um (a row of
+10 x 16.72 + 5 x 24 = 287 um of the core's 328.6) and capped the placement density in each
+channel below its mouth at 30%, since the wrappers' read flops and hold buffers need about a
+tenth of a channel. Commit c470179, made before the marker map was read, padded every cell by
+one site on each side for pin access on M2 and raised the density target to 0.66. Together they
+failed detailed placement (``14-wider-channels.rst``) and are taken back, so the channel is
+not yet cleared.
 
 Not done in this run: no final database, GDS, extraction or sign-off check, and no antenna
 check after routing.

@@ -36,9 +36,11 @@ the interrupt enable written, as on `route-10`.
 
 The first full route of the same global route (`route-12`, see the run record First full
 detailed route) came down to 3,360 violations after five iterations and about four hours, every
-one of them in the middle matrix-store pin channel, and was stopped without a database. The
-floorplan now has wider pin channels with the logic in them capped, and cells are padded for pin
-access (commits c470179 and 51f8ddc). That floorplan has not yet been routed.
+one of them in the middle matrix-store pin channel, and was stopped without a database. Wider
+pin channels with the logic in them capped, tried together with one site of padding on every
+cell (`place-13`, `place-13b`, see the run record Wider pin channels with capped logic), failed
+detailed placement on 3,070 cells, so the flow keeps the floorplan and placement settings of
+`route-11`, and the channel is not yet cleared.
 
 It is not a clean layout, and no timing, power, IR, DRC or LVS figure below is a sign-off figure
 of a clean route. Every open item is listed in `signoff/pending` with its figure and cause; its
