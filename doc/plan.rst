@@ -570,6 +570,16 @@ through a ``clock_mux`` at its root, selected by ``test_mode``. The ``reg_clk`` 
 ``scan_clk0`` through a fifth ``clock_mux``, because the register port sits in the west stripe. In
 functional mode the four phase trees are branches of one ``core_clk`` tree and are balanced as one.
 
+The tree builder balances each tree below its ``clock_mux``, never the trees against each other.
+In run ``cts-11`` the four phase trees reached their sinks at a mean of 583.9, 651.9, 611.0 and
+637.5 ps at SS in functional mode, and in test mode the register tree came 250 ps before phase 0,
+so paths between trees asked for hold buffers. Once the trees are built, the flow therefore puts a
+chain of buffers ahead of a ``clock_mux`` input, which delays that tree in that mode only: in
+functional mode the four phase trees are brought to the latest one's mean arrival, and in test
+mode all five. A buffer adds about 26 ps at SS, so the means end within about half a buffer of
+each other (run ``cts-15``: within 19.1 ps, from 67.9 ps in functional mode and 253.4 ps in test
+mode).
+
 =======  ===========================  =====================================  ==================================================
 Mode     Constraints                  Case analysis                          Clocks
 =======  ===========================  =====================================  ==================================================

@@ -1,9 +1,13 @@
 # Timing repair on the built tree
 
-# Bring the late port registers to the core clock's mean arrival, then
-# read the constraints again with propagated clocks: port budgets then
-# count from the tree's mean arrival at each corner.
+# Balance the five trees against each other in each mode, bring the late
+# port registers to the core clock's mean arrival, then read the
+# constraints again with propagated clocks: port budgets then count from the
+# tree's mean arrival at each corner.
 set ::clock_tree_built 1
+set report_stage cts_built
+source $::env(TRIGLAV_FLOW)/tree_report.tcl
+source $::env(TRIGLAV_FLOW)/tree_balance.tcl
 source $::env(TRIGLAV_FLOW)/port_clock.tcl
 source $::env(TRIGLAV_SDC)
 estimate_parasitics -placement
