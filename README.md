@@ -70,7 +70,7 @@ simulation is open on `reg_irq` with the interrupt enable written.
 | Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-11`, 281cb18, own layout check |
 | Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-11`, 281cb18, own layout check |
 | SLVT share | at most 25% of instances | 3.4% | `route-11`, 281cb18, own layout check |
-| Hold buffers | under 8% of cell area | 7.24% (25,082 buffers, 1,829.0 um2) in the final database, against 5.30% in `route-10` | `route-11`, 281cb18, own layout check |
+| Hold buffers | under 8% of cell area | 7.24% (25,082 buffers, 1,829.0 um2) in the final database, against 5.30% in `route-10`; 3.85% (12,886, 939.4 um2) after the tree once the trees are balanced against each other, not yet routed | `route-11`, 281cb18, own layout check; `grt-15`, f3b0bf1, count in `runs/15-tree-balance.rst` |
 | Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 42 to 119 ps spread within a tree (placement parasitics) | `cts-09`, 0215174, tree report |
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | sign-off function checks, 042b3ca |
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (86.7% and 80% before the bench caught three survivors); five survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (lock, design, bench, mutants, coverage), 042b3ca |
