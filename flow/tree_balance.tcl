@@ -130,9 +130,10 @@ proc ::triglav_tree_balance::extend { inst_name root view count } {
   set made [expr { [dict exists $chains $key] ? [dict get $chains $key] : 0 }]
   $iterm disconnect
   for { set i 0 } { $i < $count } { incr i } {
-    set name triglav_tree_delay_${root}_${view}_[expr { $made + $i }]
-    set buffer [odb::dbInst_create $block $cell $name]
-    set out [odb::dbNet_create $block $name]
+    # A net may not share its name with a cell in the Verilog netlist
+    set index [expr { $made + $i }]
+    set buffer [odb::dbInst_create $block $cell triglav_tree_delay_${root}_${view}_$index]
+    set out [odb::dbNet_create $block triglav_tree_clk_${root}_${view}_$index]
     $out setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
