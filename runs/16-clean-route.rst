@@ -1,0 +1,72 @@
+First clean detailed route
+==========================
+
+Run ``route-15``, commit f3b0bf1: the full detailed route of ``grt-15``,
+whose clock trees are balanced against each other (``15-tree-balance.rst``), with the router's
+limit of 64 iterations, twelve threads, then fill. The router ended with no violation after nine
+iterations in 2 hours 37 minutes, and antenna checking after it found none.
+
+Convergence
+-----------
+
+Against ``route-12`` (the same placement, with the trees unbalanced and twice the hold buffers
+in the middle matrix-store pin channel):
+
+=========  ==================  ==================  ============
+Iteration  ``route-12``        ``route-15``        Time (min)
+=========  ==================  ==================  ============
+0          56,669              49,451              34.7
+1          11,800              7,043               50.5
+2          10,882              5,354               36.8
+3          4,408               221                 21.7
+4          3,691               31                  4.4
+5          3,360               6                   6.9
+6          3,063 at 90%, stop  1                   0.3
+7                              1                   0.3
+8                              0                   1.2
+=========  ==================  ==================  ============
+
+The router's closing lines:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 8th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 26:35:47, elapsed time = 02:36:56, memory = 35913.75 (MB), peak = 42987.52 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+Peak memory was 43.0 GB of the machine's 47, so nothing else of size ran beside it. Fill placed
+222,142 filler cells.
+
+Diagnosis
+---------
+
+The route of ``route-12`` stuck in the middle matrix-store pin channel, where the tree stage's
+hold repair had put 3,367 hold buffers into cells that were already 33% of the channel's area.
+With the trees balanced the channel holds 1,823 hold buffers and 43% of its area in cells, and
+the router cleared it by its fourth iteration. The wider channels of ``14-wider-channels.rst``
+were not needed.
+
+Net names of the tree-delay buffers
+-----------------------------------
+
+The tree stage of f3b0bf1 gave each buffer ahead of a ``clock_mux`` and the net that it drives
+one name. Verilog does not allow that, and the first sign-off run on the final database stopped
+in its structure and crossings checks, where Yosys reads the final netlist:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\triglav_tree_delay_phase0_function_0' because a signal with the same
+   name was already created
+
+Commit 77eba15 names the nets ``triglav_tree_clk_*``. The flow of that commit was not run again
+(a tree stage, global and detailed route take about four hours). Instead the 37 nets of
+``route-15`` were renamed the same way in ``6_1_fill.odb`` by a short OpenROAD script, not kept
+in the repository (``$net rename`` on every net named ``triglav_tree_delay_*``, failing unless
+it found 37), and the flow's final report and GDS merge (``do-6_report do-gds``) were run again
+on it. Nothing but the 37 names changed; the sign-off below is of that database.
+
+A later ``make flow-route-image`` on the checkout of 77eba15 saw the tree stage's inputs changed
+and began the tree stage again before it was stopped; that removed ``route-15``'s tree-stage
+databases (``4_*``) from the work folder. The final database and its GDS were not touched.
