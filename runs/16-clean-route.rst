@@ -70,3 +70,57 @@ on it. Nothing but the 37 names changed; the sign-off below is of that database.
 A later ``make flow-route-image`` on the checkout of 77eba15 saw the tree stage's inputs changed
 and began the tree stage again before it was stopped; that removed ``route-15``'s tree-stage
 databases (``4_*``) from the work folder. The final database and its GDS were not touched.
+
+Sign-off
+--------
+
+Both power variants ran side by side on the renamed database from 12:00, seven jobs each
+(``signoff run signoff/triglav_bfd.toml -j 7 --record -D power=func`` and ``power=shift``), not
+through ``make signoff``, whose own checks follow the two runs in series. The own checks ran
+beside them until the scan shift simulation's Verilator build took the machine to 4 GB of free
+memory; it was stopped to keep sign-off alive, and has not run on ``route-15``.
+
+The ``shift`` variant's verdicts, as far as the record was written (times from its start):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  structure    7 of 7 items passed, 125 s
+   PASS  grid         7 of 7 items passed, 129 s
+   PASS  placement    4 of 4 items passed, 130 s
+   PASS  bench        16 of 16 items passed, 153 s
+   PASS  coverage     3 of 3 items passed, 209 s
+   PASS  equiv        6 of 6 items passed, 327 s
+   PASS  macros       7 of 7 items passed, 1411 s
+   FAIL  lvs          7 of 8 items passed, 2963 s
+           fail pending/*: nothing fails under the pending row triglav_bfd:lvs: remove the row
+   PASS  crossings    9 of 9 items passed, 3156 s
+   PASS  power        4 of 4 items passed, 3312 s
+   FAIL  rtl          4 of 6 items passed, 3501 s
+           fail registers: 2712 of 25997 registers' next states differ from the RTL
+           fail macros: 60 of 1390 macro inputs differ from the RTL
+   PASS  parasitics   3 of 3 items passed, 3629 s
+   OPEN  electrical   0 of 25 items passed, 3630 s
+   OPEN  slack        57 of 69 items passed, 3640 s
+   PASS  corners      17 of 17 items passed, 3640 s
+   PASS  ir           2 of 2 items passed, 3650 s
+   PASS  gatesim      24 of 24 items passed, 3669 s
+   FAIL  drc          3 of 4 items passed, 4280 s
+           fail pending/*: nothing fails under the pending row triglav_bfd:drc: remove the row
+
+LVS and DRC pass on the layout (DRC in the 157 of the die's 782 windows that the deck ran on), so
+their pending rows are removed. The slack misses, by mode and corner, are in
+``timing/route-15.rst``, written by ``scripts/timing_summary.py`` from this variant's folder:
+setup -182.8 ps at SS in func and bist on 86 endpoints, from an unnamed register of the final
+netlist into the memory BIST's mismatch registers; hold -32.7 ps at FF in func and bist (77
+endpoints) and -104.7 ps at FF in shift (41) and capture (331), shift paths between the
+alignment's ``aligned_rows`` flops. The RTL match fails for the first time: it had not run on a
+netlist of commit 4c0c13a or later, and 63 registers of the RTL and 261 unnamed registers of the
+netlist have no partner, so the differing next states most likely start at registers that
+synthesis left unnamed; this is not traced yet. Each open item has its row in
+``signoff/pending``.
+
+The ``func`` variant ran behind the ``shift`` one (lock, size, design, structure, placement, grid,
+macros, bench, coverage, crossings and equivalence passed, and LVS failed only on the same stale
+row, in its first 20 minutes).

@@ -10,7 +10,7 @@ clocks.
 
 ![Routed layout](runs/images/route.png)
 
-The picture shows run `route-11` (commit 281cb18), the GDS after the trial route, drawn by
+The picture shows run `route-15` (commit f3b0bf1, with the tree-delay nets renamed as commit 77eba15 names them), the GDS after the first clean detailed route, drawn by
 `flow/gds_image.py`: the routing layers M2 to M7 (M7 in red on top), the power stripes of M8
 and M9 as outlines, and the ten SRAM macros along the south edge, whose model has no layout.
 The dense M7 columns over the macros' pin channels carry their read and write data north. The placement picture of run `cts-08` is `runs/images/cts.png`.
@@ -22,62 +22,60 @@ RTL freeze). One change after freeze, commit 4c0c13a, gives each matrix-store ma
 of the store write enable, since the one register failed setup at global route and sign-off (see
 the plan, section Changes after freeze).
 
-The final database is still a trial route (`make flow-final FLOW_ROUTE_TRIAL=1`), the router's
-first iteration only: run `route-11` (commit 281cb18, see `runs/11-write-select-and-layers.rst`),
-the RTL with the enable's copies and global routing with new layer adjustments, which ended with
-no overflow where the platform's did not. Its first iteration leaves 56,669 routing violations,
-as many as `route-10`'s 56,557 on the frozen RTL, and the middle matrix-store pin channel is their
-largest single source. Sign-off's slack check alone ran on it (see `runs/timing/route-11.rst`):
-setup -160.9 ps at SS in func on 200 endpoints, against -620.3 ps on 755 on `route-10`, with TT
-and FF met, and hold -74.9 ps at SS in func and -110.1 ps at FF in shift and capture. The other
-sign-off checks ran whole on `route-10` only (below). The own layout check and the scan shift
-simulation pass on `route-11`, and the four-state reset simulation leaves `reg_irq` unknown with
-the interrupt enable written, as on `route-10`.
+The final database is the first full detailed route: run `route-15` (commit f3b0bf1, see the run
+records Clock trees balanced against each other and First clean detailed route). The five clock
+trees are now balanced against each other after they are built, by buffers ahead of each clock
+multiplexer input, which halved the hold buffers (12,886, 3.85% of the cell area) and took the
+middle matrix-store pin channel from 50% to 43% of its area in cells. The router then ended with no
+violation after nine iterations in 2 hours 37 minutes, where `route-12`, with the trees
+unbalanced, stood at 3,360 violations in that channel after five. The 37 nets of the tree-delay
+buffers shared their cells' names, which Verilog does not allow; commit 77eba15 renames them, and
+the sign-off database is `route-15`'s with those nets renamed by a script and its final report
+and GDS written again (the flow of 77eba15 was not run again).
 
-The first full route of the same global route (`route-12`, see the run record First full
-detailed route) came down to 3,360 violations after five iterations and about four hours, every
-one of them in the middle matrix-store pin channel, and was stopped without a database. Wider
-pin channels with the logic in them capped, tried together with one site of padding on every
-cell (`place-13`, `place-13b`, see the run record Wider pin channels with capped logic), failed
-detailed placement on 3,070 cells, so the flow keeps the floorplan and placement settings of
-`route-11`, and the channel is not yet cleared.
+Sign-off of `route-15` ran both power variants side by side from 12:00, seven jobs each
+(`signoff run signoff/triglav_bfd.toml -j 7 --record -D power=...`), and the own checks beside
+them; see the run record First clean detailed route for which runs ended. In the `shift` variant
+these checks passed: lock, size, design, structure, grid, placement, bench, coverage, equivalence,
+macros, crossings, power, parasitics, corners, IR and gate-level simulation. LVS (metal and vias traced
+to the cells' pins, since the kit has no LVS deck) and DRC (in the 157 of the die's 782 windows
+that the deck ran on, with 89,361 markers in 17 rules that stock blocks break too and that it
+does not judge) now pass on the layout and failed only on their stale pending rows, which are
+removed. Open: slack (setup
+-182.8 ps at SS in func and bist, 86 endpoints into the memory BIST's mismatch registers; hold
+-32.7 ps at FF in func, -104.7 ps at FF in shift and capture), electrical (1,406 pins over the
+slew limit at SS, 7 over their capacitance limit), and the RTL match, which fails for the first
+time (2,712 registers' next states differ; cause not found). Each has its row in
+`signoff/pending` with its figures. The last whole sign-off of both variants that ran every
+check is still that of the trial route `route-10` (`runs/10-whole-signoff.rst`), whose figures
+`runs/signoff.csv` holds. Of the own checks on `route-15`, the layout check and the scan
+description pass, the four-state reset simulation leaves `reg_irq` unknown with the interrupt
+enable written (listed), and the scan shift simulation was stopped in its Verilator build to
+leave memory to sign-off, so it has not run on `route-15`.
 
-It is not a clean layout, and no timing, power, IR, DRC or LVS figure below is a sign-off figure
-of a clean route. Every open item is listed in `signoff/pending` with its figure and cause; its
-rows still give the figures of `route-10`, the last database on which sign-off ran whole.
-
-A whole sign-off run of both power variants on the trial route (`route-10`, database of commit
-8d96397, see `runs/10-whole-signoff.rst`) ran every check and wrote `runs/signoff.csv`. These
-checks passed: lock, design, size, bench, coverage, mutants, gate-level simulation, equivalence,
-RTL match, structure, crossings, placement, macros, grid, power, IR, parasitics, corners, SDC,
-constraints, exceptions, goals and faults; antenna (the kit has no antenna rules), levels (no
-hardened partition), frozen and rebuilt had nothing to judge. The open ones are routing (35,608
-violations), DRC, LVS, slack, clocks and electrical, each under its row in `signoff/pending`; the
-record check failed only on its stale pending row, which is now removed. Of the own checks, run on
-the same database (`runs/09-first-gds.rst`), the layout check, the scan description and the scan
-shift simulation pass, and the four-state reset
-simulation is open on `reg_irq` with the interrupt enable written.
+The worst paths of each mode at SS and FF, from the `shift` variant's timing views, are in
+`runs/timing/route-15.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -160.9 ps on 200 endpoints in func, extracted from the trial route (memory BIST mismatch registers, aligned rows into `wd_in`); -620.3 ps on 755 before the enable's copies; -0.4 ps after the tree | `route-11` sign-off slack check, 281cb18; `route-10` sign-off, 8d96397; `cts-11`, 4c0c13a |
-| Hold at SS and FF, every mode | no violation | sign-off on the trial route: func -74.9 ps at SS (58 endpoints) and -36.3 ps at FF (69); shift and capture -105.1 ps at SS and -110.1 ps at FF (202 in capture) | `route-11` sign-off slack check, 281cb18 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -182.8 ps on 86 endpoints in func and bist on the clean route, an unnamed register into the memory BIST's mismatch registers; TT and FF met; -160.9 ps on the trial route `route-11` | `route-15` sign-off (shift variant), f3b0bf1; `route-11` sign-off slack check, 281cb18 |
+| Hold at SS and FF, every mode | no violation | func and bist: -32.7 ps at FF (77 endpoints), -13.0 ps at TT (2), met at SS; shift -104.7 ps at FF (41), capture -104.7 ps at FF (331), shift paths between the alignment's aligned_rows flops | `route-15` sign-off (shift variant), f3b0bf1 |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 145,795 in all; 146,423 with the enable's copies | `place-06`, 6c091e2; `place-11`, 4c0c13a |
-| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,686 placed; 174,554 standard cells in the final database, taps and fillers aside | `place-11`, 4c0c13a; `route-11`, 281cb18 |
-| Utilization | 53% | 51.0% placed, 55.0% in the final database | `place-11`, 4c0c13a; `route-11`, 281cb18, own layout check |
-| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-11`, 281cb18, own layout check |
-| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-11`, 281cb18, own layout check |
-| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-11`, 281cb18, own layout check |
-| SLVT share | at most 25% of instances | 3.4% | `route-11`, 281cb18, own layout check |
-| Hold buffers | under 8% of cell area | 7.24% (25,082 buffers, 1,829.0 um2) in the final database, against 5.30% in `route-10`; 3.85% (12,886, 939.4 um2) after the tree once the trees are balanced against each other, not yet routed | `route-11`, 281cb18, own layout check; `grt-15`, f3b0bf1, count in `runs/15-tree-balance.rst` |
-| Phase tree insertion at SS | balanced | means of 564, 611, 615 and 576 ps, 42 to 119 ps spread within a tree (placement parasitics) | `cts-09`, 0215174, tree report |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,686 placed; 162,408 standard cells in the final database, taps and fillers aside | `place-11`, 4c0c13a; `route-15`, f3b0bf1, own layout check |
+| Utilization | 53% | 51.0% placed, 53.8% in the final database | `place-11`, 4c0c13a; `route-15`, f3b0bf1, own layout check |
+| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-15`, f3b0bf1, own layout check |
+| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-15`, f3b0bf1, own layout check |
+| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-15`, f3b0bf1, own layout check |
+| SLVT share | at most 25% of instances | 3.7% | `route-15`, f3b0bf1, own layout check |
+| Hold buffers | under 8% of cell area | 3.85% (12,886 buffers, 939.4 um2) in the final database, with the trees balanced against each other; 7.24% (25,082) before, in `route-11` | `route-15`, f3b0bf1, own layout check; `route-11`, 281cb18 |
+| Phase tree insertion at SS | balanced | functional mode: means of 686.6, 677.4, 692.1 and 689.6 ps; test mode, with the register tree: 605.3 to 624.3 ps; 66 to 131 ps spread within a tree (placement parasitics) | `cts-15`, f3b0bf1, tree report |
 | Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | sign-off function checks, 042b3ca |
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (86.7% and 80% before the bench caught three survivors); five survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (lock, design, bench, mutants, coverage), 042b3ca |
-| Global-route overflow | none | 0, 22.8% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-11d`, 281cb18; `grt-11c`, c8213bd |
-| Detailed route | clean | not clean: 56,669 violations after the router's first iteration (trial route); 3,360 after five iterations of a full route, all in the middle matrix-store pin channel, stopped without a database | `route-11`, 281cb18; `route-12`, 825dcff |
-| Static IR drop | 2.4% func, 3% shift | func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%; the check passes in both variants (static, on the trial route) | `route-10` sign-off, 8d96397 |
-| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of the trial route (sign-off gate-level check, no cell delays) | `route-10` sign-off, 8d96397 |
+| Global-route overflow | none | 0, 21.5% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-15`, f3b0bf1; `grt-11c`, c8213bd |
+| Detailed route | clean | the router ends with no violation after nine iterations (2 h 37 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-15`, f3b0bf1; `route-12`, 825dcff |
+| Static IR drop | 2.4% func, 3% shift | the IR check passes in the shift variant on the clean route; func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%, on the trial route | `route-15` sign-off (shift variant), f3b0bf1; `route-10` sign-off, 8d96397 |
+| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of the clean route (sign-off gate-level check, no cell delays) | `route-15` sign-off (shift variant), f3b0bf1 |
 
 ## Using the repository
 
@@ -96,11 +94,11 @@ simulation is open on `reg_irq` with the interrupt enable written.
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
 has changed. In run `final-09` (commit 0215174, eight threads) synthesis, floorplan and
 placement took 21 minutes, the clock tree with its repair 18, and global routing without repair
-32; with the layer adjustments of commit 281cb18 global routing took 25 (`grt-11d`). Detailed
-routing with twelve threads takes 43 to 57 minutes and 41 GB for its first iteration, and on
-`route-12` 61, 48, 33, 19 and 15 minutes for the next five, with a peak of 44 GB. No full route
-has yet run to its end. The trial route stops after the first iteration, and fill, final report
-and GDS then take about 10 minutes. A whole `signoff
+32; with the layer adjustments of commit 281cb18 global routing took 25 (`grt-11d`), and 15 with
+the trees balanced (`grt-15`). The full detailed route of `route-15`, twelve threads, took
+2 hours 37 minutes over nine iterations with a peak of 43 GB, so nothing else of size fits beside
+it. The trial route stops after the first iteration. Fill, final report and GDS take about 10
+minutes. A whole `signoff
 run` of both power variants side by side, six jobs each, took 87 minutes on the trial route
 (`route-10`), and holds about 11 GB a variant, so nothing larger than a global route fits beside
 two of them. The own checks take about 25 to 45 minutes, most of it the Verilator build of the
