@@ -108,9 +108,15 @@ The ``shift`` variant's verdicts, as far as the record was written (times from i
    PASS  gatesim      24 of 24 items passed, 3669 s
    FAIL  drc          3 of 4 items passed, 4280 s
            fail pending/*: nothing fails under the pending row triglav_bfd:drc: remove the row
+   PASS  mutants      2 of 2 items passed, 4395 s
+   FAIL  routing      5 of 6 items passed, 5288 s
+           fail pending/*: nothing fails under the pending row triglav_bfd:routing: remove the row
 
-LVS and DRC pass on the layout (DRC in the 157 of the die's 782 windows that the deck ran on), so
-their pending rows are removed. The slack misses, by mode and corner, are in
+LVS, DRC and sign-off's routing check pass on the layout (DRC in the 157 of the die's 782 windows
+that the deck ran on), so their pending rows are removed. The exceptions, clocks, SDC and
+constraints checks had not ended when the runs were stopped to land this record, and the
+``func`` variant was stopped with them, so neither run wrote ``runs/signoff.csv``; the
+``clocks`` row of ``signoff/pending`` still gives ``route-10``'s figures. The slack misses, by mode and corner, are in
 ``timing/route-15.rst``, written by ``scripts/timing_summary.py`` from this variant's folder:
 setup -182.8 ps at SS in func and bist on 86 endpoints, from an unnamed register of the final
 netlist into the memory BIST's mismatch registers; hold -32.7 ps at FF in func and bist (77

@@ -40,13 +40,16 @@ these checks passed: lock, size, design, structure, grid, placement, bench, cove
 macros, crossings, power, parasitics, corners, IR and gate-level simulation. LVS (metal and vias traced
 to the cells' pins, since the kit has no LVS deck) and DRC (in the 157 of the die's 782 windows
 that the deck ran on, with 89,361 markers in 17 rules that stock blocks break too and that it
-does not judge) now pass on the layout and failed only on their stale pending rows, which are
-removed. Open: slack (setup
+does not judge) now pass on the layout, as does sign-off's routing check; the three failed only on their stale
+pending rows, which are removed. Open: slack (setup
 -182.8 ps at SS in func and bist, 86 endpoints into the memory BIST's mismatch registers; hold
 -32.7 ps at FF in func, -104.7 ps at FF in shift and capture), electrical (1,406 pins over the
 slew limit at SS, 7 over their capacitance limit), and the RTL match, which fails for the first
 time (2,712 registers' next states differ; cause not found). Each has its row in
-`signoff/pending` with its figures. The last whole sign-off of both variants that ran every
+`signoff/pending` with its figures. The `shift` variant's exceptions, clocks, SDC and constraints
+checks, and the `func` variant after its first 20 minutes, had not ended when the runs were
+stopped, so this is not a whole sign-off run, and the `clocks` row still gives `route-10`'s
+figures. The last whole sign-off of both variants that ran every
 check is still that of the trial route `route-10` (`runs/10-whole-signoff.rst`), whose figures
 `runs/signoff.csv` holds. Of the own checks on `route-15`, the layout check and the scan
 description pass, the four-state reset simulation leaves `reg_irq` unknown with the interrupt
