@@ -44,12 +44,12 @@ does not judge) now pass on the layout, as does sign-off's routing check; the th
 pending rows, which are removed. Open: slack (setup
 -182.8 ps at SS in func and bist, 86 endpoints into the memory BIST's mismatch registers; hold
 -32.7 ps at FF in func, -104.7 ps at FF in shift and capture), electrical (1,406 pins over the
-slew limit at SS, 7 over their capacitance limit), and the RTL match, which fails for the first
+slew limit at SS, 7 over their capacitance limit), clocks, and the RTL match, which fails for the first
 time (2,712 registers' next states differ; cause not found). Each has its row in
-`signoff/pending` with its figures. The `shift` variant's exceptions, clocks, SDC and constraints
-checks, and the `func` variant after its first 20 minutes, had not ended when the runs were
-stopped, so this is not a whole sign-off run, and the `clocks` row still gives `route-10`'s
-figures. The last whole sign-off of both variants that ran every
+`signoff/pending` with its figures. Exceptions pass and clocks stay open (12 port
+registers over 5% of the period from the mean arrival, 218 clock pins over the clock slew limit).
+The `shift` variant's SDC and constraints checks, and the `func` variant after its first 20
+minutes, had not ended when the runs were stopped, so this is not a whole sign-off run. The last whole sign-off of both variants that ran every
 check is still that of the trial route `route-10` (`runs/10-whole-signoff.rst`), whose figures
 `runs/signoff.csv` holds. Of the own checks on `route-15`, the layout check and the scan
 description pass, the four-state reset simulation leaves `reg_irq` unknown with the interrupt
