@@ -113,13 +113,18 @@ The ``shift`` variant's verdicts, as far as the record was written (times from i
            fail pending/*: nothing fails under the pending row triglav_bfd:routing: remove the row
    PASS  exceptions   3 of 3 items passed, 5493 s
    OPEN  clocks       34 of 44 items passed, 5496 s
+   PASS  sdc          39 of 39 items passed, 5499 s
+   PASS  constrained  33 of 33 items passed, 5501 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
 
 LVS, DRC and sign-off's routing check pass on the layout (DRC in the 157 of the die's 782 windows
 that the deck ran on), so their pending rows are removed. The clocks check stays open: 12 of
 472 port registers sit more than 5% of the period from the core clock's mean arrival at SS (worst
-58.6 ps), and 218 clock pins exceed the 60 ps clock slew at TT (worst 399 ps). The SDC and
-constraints checks had not ended when the runs were stopped to land this record, and the
-``func`` variant was stopped with them, so neither run wrote ``runs/signoff.csv``. The slack misses, by mode and corner, are in
+58.6 ps), and 218 clock pins exceed the 60 ps clock slew at TT (worst 399 ps). The ``shift``
+variant had not printed its final verdict (its faults check and record had not ended) when the
+runs were stopped, about 95 minutes in, to land this record, and the ``func`` variant was
+stopped with it, so neither run wrote ``runs/signoff.csv``. The slack misses, by mode and corner, are in
 ``timing/route-15.rst``, written by ``scripts/timing_summary.py`` from this variant's folder:
 setup -182.8 ps at SS in func and bist on 86 endpoints, from an unnamed register of the final
 netlist into the memory BIST's mismatch registers; hold -32.7 ps at FF in func and bist (77

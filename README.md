@@ -48,8 +48,9 @@ slew limit at SS, 7 over their capacitance limit), clocks, and the RTL match, wh
 time (2,712 registers' next states differ; cause not found). Each has its row in
 `signoff/pending` with its figures. Exceptions pass and clocks stay open (12 port
 registers over 5% of the period from the mean arrival, 218 clock pins over the clock slew limit).
-The `shift` variant's SDC and constraints checks, and the `func` variant after its first 20
-minutes, had not ended when the runs were stopped, so this is not a whole sign-off run. The last whole sign-off of both variants that ran every
+Exceptions, SDC, constraints and goals pass too. The `shift` variant had not printed its
+final verdict (its faults check and record had not ended), and the `func` variant had run only
+its first 20 minutes of checks, when the runs were stopped, so this is not a whole sign-off run. The last whole sign-off of both variants that ran every
 check is still that of the trial route `route-10` (`runs/10-whole-signoff.rst`), whose figures
 `runs/signoff.csv` holds. Of the own checks on `route-15`, the layout check and the scan
 description pass, the four-state reset simulation leaves `reg_irq` unknown with the interrupt
