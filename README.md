@@ -55,7 +55,7 @@ check is still that of the trial route `route-10` (`runs/10-whole-signoff.rst`),
 `runs/signoff.csv` holds. Of the own checks on `route-15`, the layout check and the scan
 description pass, the four-state reset simulation leaves `reg_irq` unknown with the interrupt
 enable written (listed), and the scan shift simulation was stopped in its Verilator build to
-leave memory to sign-off, so it has not run on `route-15`.
+leave memory to sign-off, so it has not run on `route-15` (listed).
 
 The worst paths of each mode at SS and FF, from the `shift` variant's timing views, are in
 `runs/timing/route-15.rst`.
@@ -106,9 +106,13 @@ minutes. A whole `signoff
 run` of both power variants side by side, six jobs each, took 87 minutes on the trial route
 (`route-10`), and holds about 11 GB a variant, so nothing larger than a global route fits beside
 two of them. The own checks take about 25 to 45 minutes, most of it the Verilator build of the
-scan shift simulation. With the final database a trial route, pass `FLOW_ROUTE_TRIAL=1` to every
-target that depends on it (`make signoff`, `own-checks`, `flow-route-image`, `scan-description`),
-or make starts a full route.
+scan shift simulation, whose build holds about 16 GB, so it does not fit beside two sign-off
+runs. Every target that depends on the final GDS (`make signoff`, `own-checks`,
+`flow-route-image`, `scan-description`) first brings the flow up to date: after a change to a
+stage's inputs it reruns that stage and every later one, a full route among them. The final
+database of `route-15` is older than commit 77eba15, which changed the tree stage's inputs, so
+these targets rebuild from the tree stage; run the scripts that they call directly to use it as
+it is. With `FLOW_ROUTE_TRIAL=1` the route stops after the router's first iteration.
 
 `build/` holds every result and is not committed. Make it a link to a folder under
 `/var/cache` if you want results to outlive the checkout.
