@@ -598,7 +598,6 @@ module phase_align (
       angle_second <= 1'b0;
       trig_valid   <= 1'b0;
       derot_valid  <= 1'b0;
-      store_wr_en  <= 1'b0;
       store_nc     <= '0;
       pending      <= '0;
     end else begin
@@ -610,7 +609,6 @@ module phase_align (
       angle_second <= angle_valid;
       trig_valid   <= angle_valid || angle_second;
       derot_valid  <= trig_valid;
-      store_wr_en  <= store_wr_en_next;
       if (store_wr_en_next) begin
         store_nc <= derot_tag.nc;
       end
@@ -635,6 +633,17 @@ module phase_align (
 
   // The store write enable's next value, for the matrix store's copies of the enable by its macros
   assign store_wr_en_next = derot_valid && derot_half && derot_tag.last;
+
+  // The store write enable. Kept, so that synthesis does not merge it with the matrix store's
+  // copies, which equal it in every cycle: merged, one copy drove the enable's other loads, and the
+  // final netlist had no register of this name to compare with the RTL.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      store_wr_en <= 1'b0;
+    end else begin
+      store_wr_en <= store_wr_en_next;
+    end
+  end
 
   // The group's columns in store order, unused columns zero
   assign store_wr_data = {
