@@ -90,7 +90,14 @@ export TRIGLAV_SCAN_CHAINS    = 16
 export TRIGLAV_SCAN_PHASES    = 4
 
 # Repair
+# Slew and capacitance are repaired with a margin of a fifth against the
+# estimate: on the first clean route (route-15) 1,406 pins broke the slew
+# limit at SS, worst 0.98 ns against 0.32, and the worst setup path (-182.8 ps)
+# ran through register outputs at 0.46 ns of slew, on nets that placement had
+# estimated within the limit.
 export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
 export TNS_END_PERCENT   = 100
 
 # Reports: the placement summaries replace the stock metrics, which take

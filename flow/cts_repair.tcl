@@ -17,7 +17,9 @@ set report_stage cts_tree
 source $::env(TRIGLAV_FLOW)/tree_report.tcl
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# Repair setup and hold
+# Repair slew and capacitance on the nets that the tree stage changed, with
+# the flow's margins, then setup and hold
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
