@@ -126,16 +126,6 @@ module phase_align (
     return CORDIC_BITS'(({a, 1'b1} + {b ^ {CORDIC_BITS{subtract}}, subtract}) >> 1);
   endfunction
 
-  function automatic cordic_t cordic_iteration(input cordic_t state, input int i);
-    cordic_t next;
-    logic    negative;
-    negative = state.y[CORDIC_BITS-1];
-    next.x   = add_or_subtract(state.x, state.y >>> i, negative);
-    next.y   = add_or_subtract(state.y, state.x >>> i, !negative);
-    next.z   = negative ? state.z - ATAN[i] : state.z + ATAN[i];
-    return next;
-  endfunction
-
   function automatic logic [11:0] sat12(input logic signed [13:0] value);
     if (value > 14'sd2047) begin
       return 12'h7ff;
@@ -389,12 +379,43 @@ module phase_align (
   assign cordic_zero[0]  = fold_zero_q;
 
   // Iterations 1 to 9, one per stage
+  // Each step's x and y adders are carry_add modules, so that each is mapped for its own depth:
+  // flattened, the mapper made ripple chains of them, 1,171 ps deep at SS after placement.
   for (genvar s = 1; s <= CORDIC_STAGES; s++) begin : g_cordic
-    logic    stage_clk;
-    cordic_t state;
-    tag_t    tag;
-    logic    base;
-    logic    zero;
+    logic                          stage_clk;
+    cordic_t                       state;
+    tag_t                          tag;
+    logic                          base;
+    logic                          zero;
+    logic                          negative;
+    logic signed [CORDIC_BITS-1:0] shifted_x;
+    logic signed [CORDIC_BITS-1:0] shifted_y;
+    logic [CORDIC_BITS-1:0]        next_x;
+    logic [CORDIC_BITS-1:0]        next_y;
+
+    // x -+ (y >> s) and y +- (x >> s) by the sign of y, with the subtraction's carry at a spare
+    // low bit, so that each is one carry chain
+    assign negative  = cordic_state[s - 1].y[CORDIC_BITS-1];
+    assign shifted_x = cordic_state[s - 1].x >>> s;
+    assign shifted_y = cordic_state[s - 1].y >>> s;
+
+    carry_add #(
+      .WIDTH (CORDIC_BITS + 1),
+      .LOW   (1)
+    ) u_add_x (
+      .a   ({cordic_state[s - 1].x, 1'b1}),
+      .b   ({shifted_y ^ {CORDIC_BITS{negative}}, negative}),
+      .sum (next_x)
+    );
+
+    carry_add #(
+      .WIDTH (CORDIC_BITS + 1),
+      .LOW   (1)
+    ) u_add_y (
+      .a   ({cordic_state[s - 1].y, 1'b1}),
+      .b   ({shifted_x ^ {CORDIC_BITS{!negative}}, !negative}),
+      .sum (next_y)
+    );
 
     clock_gate u_stage_gate (
       .clk         (clk),
@@ -405,7 +426,9 @@ module phase_align (
     );
 
     always_ff @(posedge stage_clk) begin
-      state <= cordic_iteration(cordic_state[s - 1], s);
+      state.x <= next_x;
+      state.y <= next_y;
+      state.z <= negative ? cordic_state[s - 1].z - ATAN[s] : cordic_state[s - 1].z + ATAN[s];
       tag   <= cordic_tag[s - 1];
       base  <= cordic_base[s - 1];
       zero  <= cordic_zero[s - 1];
