@@ -25,8 +25,12 @@ report_tns -min -digits 1
 
 # Keep every placed cell where it is
 # Only the buffers that repair adds, and the cells that it resizes, may move
-# in detailed placement, so the rest of the routing stays as it is.
+# in detailed placement, so the rest of the routing stays as it is. Global
+# routing starts its incremental mode from the routed block's guides before
+# any change, so that it later routes only the nets whose wiring is removed.
 remove_fillers
+source $::env(TRIGLAV_FLOW)/grt_setup.tcl
+log_cmd global_route -start_incremental
 set block [ord::get_db_block]
 set locked {}
 set before [dict create]
@@ -38,10 +42,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair hold on the extracted parasitics
+# Repair slew and capacitance, then hold, on the extracted parasitics
 # Setup repair is left to the earlier stages, since on a routed database it
 # rebuilds nets from routes that miss some of their pins and stops (RSZ-0074).
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(TRIGLAV_ECO_BUFFER_PERCENT) -verbose
 
@@ -63,7 +68,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Remove any wiring left on a net whose pins were added, moved or resized
+# Remove the wiring of every net whose pins were added, moved or resized
 set touched [dict create]
 set added 0
 set resized 0
@@ -94,10 +99,8 @@ dict for {name net} $touched {
 puts "eco: $added cells added, $resized resized, wiring removed from $wires of [dict size $touched] nets"
 
 # Route the touched nets again
-# Global routing keeps the guides of every net that still has its wiring and
-# routes only the others.
-source $::env(TRIGLAV_FLOW)/grt_setup.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
