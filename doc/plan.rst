@@ -742,6 +742,18 @@ Changes after freeze
   attribute, since synthesis otherwise merges equal registers. Six registers are added. In run
   ``cts-11`` setup at SS after the tree and its repair is -0.4 ps on two alignment-internal
   endpoints, against -29.2 ps on the write path in ``cts-09``.
+- Store write enable kept (commit dc41b24). Synthesis merged the enable's own register with its
+  six copies, so the final netlist of ``route-15`` had no register of that name, one copy drove
+  the enable's other loads, and sign-off's RTL match failed on every register that the enable
+  feeds (2,712 of 25,997). The enable now has an ``always_ff`` of its own with the keep attribute;
+  its function is unchanged. The RTL match passes on the synthesized netlist (run record RTL
+  match: the store write enable merged away).
+- CORDIC steps' adders as ``carry_add`` modules (commit e21099f). Synthesized again, the flattened
+  adders of a CORDIC step came out as a ripple chain 1,171 ps deep at SS, and placement missed
+  setup by 181.6 ps on 116 alignment endpoints (``place-17a``). Each step's x and y adders are
+  now ``carry_add`` instances, 18 in all, mapped for their own depth as the lanes' and the
+  alignment's final adders are; placement then meets setup at SS with 43.3 ps to spare
+  (``place-17``, run record CORDIC steps' adders kept whole).
 
 Macro row
 ~~~~~~~~~
