@@ -30,7 +30,7 @@ report_tns -min -digits 1
 # any change, so that it later routes only the nets whose wiring is removed.
 remove_fillers
 source $::env(TRIGLAV_FLOW)/grt_setup.tcl
-log_cmd global_route -start_incremental
+log_cmd global_route -start_incremental -allow_congestion
 set block [ord::get_db_block]
 set locked {}
 set before [dict create]
@@ -99,7 +99,11 @@ dict for {name net} $touched {
 puts "eco: $added cells added, $resized resized, wiring removed from $wires of [dict size $touched] nets"
 
 # Route the touched nets again
-log_cmd global_route -end_incremental \
+# On route-15, with the stage's 3,001 new cells, global routing's incremental
+# mode ran on in maze routing for over 20 minutes without an end in sight, so
+# its congestion passes are bounded and what overflow is left goes to the
+# detailed router, which reports its own violations.
+log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
