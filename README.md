@@ -65,7 +65,7 @@ The worst paths of each mode at SS and FF, from the `shift` variant's timing vie
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -182.8 ps on 86 endpoints in func and bist on the clean route, an unnamed register into the memory BIST's mismatch registers; TT and FF met; -160.9 ps on the trial route `route-11` | `route-15` sign-off (shift variant), f3b0bf1; `route-11` sign-off slack check, 281cb18 |
 | Hold at SS and FF, every mode | no violation | func and bist: -32.7 ps at FF (77 endpoints), -13.0 ps at TT (2), met at SS; shift -104.7 ps at FF (41), capture -104.7 ps at FF (331), shift paths between the alignment's aligned_rows flops | `route-15` sign-off (shift variant), f3b0bf1 |
-| Synthesized cells, buffers and ties aside | at most 150,000 | 145,795 in all; 146,423 with the enable's copies | `place-06`, 6c091e2; `place-11`, 4c0c13a |
+| Synthesized cells, buffers and ties aside | at most 150,000 | 135,061 (143,821 cell instances in the synthesized netlist, 8,760 of them buffers and ties, own count of `1_2_yosys.v`); 145,795 in all at freeze | `place-17`, e21099f; `place-06`, 6c091e2 |
 | Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,686 placed; 162,408 standard cells in the final database, taps and fillers aside | `place-11`, 4c0c13a; `route-15`, f3b0bf1, own layout check |
 | Utilization | 53% | 51.0% placed, 53.8% in the final database | `place-11`, 4c0c13a; `route-15`, f3b0bf1, own layout check |
 | Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-15`, f3b0bf1, own layout check |
@@ -74,8 +74,8 @@ The worst paths of each mode at SS and FF, from the `shift` variant's timing vie
 | SLVT share | at most 25% of instances | 3.7% | `route-15`, f3b0bf1, own layout check |
 | Hold buffers | under 8% of cell area | 3.85% (12,886 buffers, 939.4 um2) in the final database, with the trees balanced against each other; 7.24% (25,082) before, in `route-11` | `route-15`, f3b0bf1, own layout check; `route-11`, 281cb18 |
 | Phase tree insertion at SS | balanced | functional mode: means of 686.6, 677.4, 692.1 and 689.6 ps; test mode, with the register tree: 605.3 to 624.3 ps; 66 to 131 ps spread within a tree (placement parasitics) | `cts-15`, f3b0bf1, tree report |
-| Coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, no exclusion | sign-off function checks, 042b3ca |
-| Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (86.7% and 80% before the bench caught three survivors); five survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (lock, design, bench, mutants, coverage), 042b3ca |
+| Coverage | 90% of lines and branches | 99.9% of lines (1,724 of 1,726) and 99.9% of branches (740 of 741), no exclusion | sign-off function checks (`make ci-function`), e21099f |
+| Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (`make ci-function`), e21099f |
 | Global-route overflow | none | 0, 21.5% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-15`, f3b0bf1; `grt-11c`, c8213bd |
 | Detailed route | clean | the router ends with no violation after nine iterations (2 h 37 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-15`, f3b0bf1; `route-12`, 825dcff |
 | Static IR drop | 2.4% func, 3% shift | the IR check passes in the shift variant on the clean route; func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%, on the trial route | `route-15` sign-off (shift variant), f3b0bf1; `route-10` sign-off, 8d96397 |
