@@ -10,7 +10,7 @@ clocks.
 
 ![Routed layout](runs/images/route.png)
 
-The picture shows run `route-15` (commit f3b0bf1, with the tree-delay nets renamed as commit 77eba15 names them), the GDS after the first clean detailed route, drawn by
+The picture shows run `route-17` (commit e21099f), the GDS after its clean detailed route, drawn by
 `flow/gds_image.py`: the routing layers M2 to M7 (M7 in red on top), the power stripes of M8
 and M9 as outlines, and the ten SRAM macros along the south edge, whose model has no layout.
 The dense M7 columns over the macros' pin channels carry their read and write data north. The placement picture of run `cts-08` is `runs/images/cts.png`.
@@ -18,47 +18,42 @@ The dense M7 columns over the macros' pin channels carry their read and write da
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
-RTL freeze). One change after freeze, commit 4c0c13a, gives each matrix-store macro its own copy
-of the store write enable, since the one register failed setup at global route and sign-off (see
-the plan, section Changes after freeze).
+RTL freeze). Three changes came after freeze, each with the report that called for it (see the
+plan, section Changes after freeze): commit 4c0c13a gives each matrix-store macro its own copy of
+the store write enable (setup at global route and sign-off); commit dc41b24 keeps the enable's
+own register, which synthesis had merged with those copies so that sign-off's RTL match failed
+on `route-15`; commit e21099f builds each CORDIC step's adders as `carry_add` modules, since
+synthesized again they came out as ripple chains that missed setup by 181.6 ps at placement.
 
-The final database is the first full detailed route: run `route-15` (commit f3b0bf1, see the run
-records Clock trees balanced against each other and First clean detailed route). The five clock
-trees are now balanced against each other after they are built, by buffers ahead of each clock
-multiplexer input, which halved the hold buffers (12,886, 3.85% of the cell area) and took the
-middle matrix-store pin channel from 50% to 43% of its area in cells. The router then ended with no
-violation after nine iterations in 2 hours 37 minutes, where `route-12`, with the trees
-unbalanced, stood at 3,360 violations in that channel after five. The 37 nets of the tree-delay
-buffers shared their cells' names, which Verilog does not allow; commit 77eba15 renames them, and
-the sign-off database is `route-15`'s with those nets renamed by a script and its final report
-and GDS written again (the flow of 77eba15 was not run again).
+The newest database is `route-17`: the flow of commit e21099f (with the slew and capacitance
+margins of commit 9460d10) run by `make flow-final` from synthesis to GDS, with no hand edit
+(run record Route of the frozen RTL's fixes). Placement met setup at SS (+43.3 ps, 141,745 cells),
+the tree stage left setup met and hold at -29.9 ps on report-stream input registers, and global
+routing ended with no overflow. The router ended with no violation after eight iterations (2 hours 57 minutes, twelve threads, 40.2 GB at its peak). Sign-off's slack and electrical checks alone (`--only slack,electrical`, `shift` variant) give: setup -50.7 ps at SS in func and bist on 46 endpoints (the BIST's polarity tag into its mismatch registers, against -182.8 ps on `route-15`); hold met in func and bist, -44.0 ps at FF in capture (334 endpoints) and -9.2 ps at FF in shift (15); 229 pins over the slew limit at SS (worst 0.47 ns, against 1,406 and 0.98 ns) and none over its capacitance limit. The whole sign-off has not run on `route-17`. Of the own checks, the layout check passes on it (157,691 standard cells, utilization 53.2%, hold buffers 3.06% of the cell area, SLVT 4.4%, 16 chains of 1,621 to 1,622 flops) and the scan description was generated from it, and the four-state reset simulation leaves `reg_irq` unknown with the interrupt enable written, as on `route-15` (listed); the scan shift simulation ran with the chain description of `route-15`, which it had read before the new one was written, and failed chain 1, the one chain whose length and polarity changed (the other 15 pass); it has not been run again (listed).
 
-Sign-off of `route-15` ran both power variants side by side from 12:00, seven jobs each
-(`signoff run signoff/triglav_bfd.toml -j 7 --record -D power=...`), and the own checks beside
-them; see the run record First clean detailed route for which runs ended. In the `shift` variant
-these checks passed: lock, size, design, structure, grid, placement, bench, coverage, equivalence,
-macros, crossings, power, parasitics, corners, IR and gate-level simulation. LVS (metal and vias traced
-to the cells' pins, since the kit has no LVS deck) and DRC (in the 157 of the die's 782 windows
-that the deck ran on, with 89,361 markers in 17 rules that stock blocks break too and that it
-does not judge) now pass on the layout, as does sign-off's routing check; the three failed only on their stale
-pending rows, which are removed. Open: slack (setup
--182.8 ps at SS in func and bist, 86 endpoints into the memory BIST's mismatch registers; hold
--32.7 ps at FF in func, -104.7 ps at FF in shift and capture), electrical (1,406 pins over the
-slew limit at SS, 7 over their capacitance limit), clocks, and the RTL match, which fails for the first
-time (2,712 registers' next states differ; cause not found). Each has its row in
-`signoff/pending` with its figures. Exceptions pass and clocks stay open (12 port
-registers over 5% of the period from the mean arrival, 218 clock pins over the clock slew limit).
-Exceptions, SDC, constraints and goals pass too. The `shift` variant had not printed its
-final verdict (its faults check and record had not ended), and the `func` variant had run only
-its first 20 minutes of checks, when the runs were stopped, so this is not a whole sign-off run. The last whole sign-off of both variants that ran every
-check is still that of the trial route `route-10` (`runs/10-whole-signoff.rst`), whose figures
-`runs/signoff.csv` holds. Of the own checks on `route-15`, the layout check and the scan
-description pass, the four-state reset simulation leaves `reg_irq` unknown with the interrupt
-enable written (listed), and the scan shift simulation was stopped in its Verilator build to
-leave memory to sign-off, so it has not run on `route-15` (listed).
+The last sign-off is that of `route-15` (commit f3b0bf1, its tree-delay nets renamed by a script
+as commit 77eba15 names them), run by hand with both power variants side by side, seven jobs each,
+and stopped before either printed its final verdict, so it is not a whole run (run record First
+clean detailed route). In its `shift` variant lock, size, design, structure, grid, placement,
+bench, coverage, equivalence, macros, crossings, power, parasitics, corners, IR, gate-level
+simulation, LVS (metal and vias traced to the cells' pins, since the kit has no LVS deck), DRC
+(in the 157 of the die's 782 windows that the deck ran on), routing, exceptions, SDC, constraints
+and goals passed. Open there: slack (setup -182.8 ps at SS in func and bist into the memory
+BIST's mismatch registers; hold -32.7 ps at FF in func, -104.7 ps at FF in shift and capture),
+electrical (1,406 pins over the slew limit at SS, 7 over their capacitance limit), clocks (12 port
+registers over 5% of the period from the mean arrival, 218 clock pins over the clock slew limit),
+and the RTL match failed (2,712 registers' next states differ), whose cause the changes above
+remove. Each has its row in `signoff/pending` with its figures. The last whole sign-off of both
+variants that ran every check is still that of the trial route `route-10`
+(`runs/10-whole-signoff.rst`), whose figures `runs/signoff.csv` holds.
 
-The worst paths of each mode at SS and FF, from the `shift` variant's timing views, are in
-`runs/timing/route-15.rst`.
+The timing ECO stage (`make flow-eco`) repaired slew, capacitance and hold on `route-15` (hold
+from -104.7 to +3.7 ps on its own view, 3,001 cells added), but routing its touched nets has not
+yet ended in a run (run record Timing ECO stage on the clean route), so it is not part of
+`make signoff`.
+
+The worst paths of each mode at SS and FF on `route-15`, from the `shift` variant's timing
+views, are in `runs/timing/route-15.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -66,18 +61,18 @@ The worst paths of each mode at SS and FF, from the `shift` variant's timing vie
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -182.8 ps on 86 endpoints in func and bist on the clean route, an unnamed register into the memory BIST's mismatch registers; TT and FF met; -160.9 ps on the trial route `route-11` | `route-15` sign-off (shift variant), f3b0bf1; `route-11` sign-off slack check, 281cb18 |
 | Hold at SS and FF, every mode | no violation | func and bist: -32.7 ps at FF (77 endpoints), -13.0 ps at TT (2), met at SS; shift -104.7 ps at FF (41), capture -104.7 ps at FF (331), shift paths between the alignment's aligned_rows flops | `route-15` sign-off (shift variant), f3b0bf1 |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 135,061 (143,821 cell instances in the synthesized netlist, 8,760 of them buffers and ties, own count of `1_2_yosys.v`); 145,795 in all at freeze | `place-17`, e21099f; `place-06`, 6c091e2 |
-| Placed instances | about 50,000 (estimate), ceiling 100,000 | 143,686 placed; 162,408 standard cells in the final database, taps and fillers aside | `place-11`, 4c0c13a; `route-15`, f3b0bf1, own layout check |
-| Utilization | 53% | 51.0% placed, 53.8% in the final database | `place-11`, 4c0c13a; `route-15`, f3b0bf1, own layout check |
-| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-15`, f3b0bf1, own layout check |
-| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-15`, f3b0bf1, own layout check |
-| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-15`, f3b0bf1, own layout check |
-| SLVT share | at most 25% of instances | 3.7% | `route-15`, f3b0bf1, own layout check |
-| Hold buffers | under 8% of cell area | 3.85% (12,886 buffers, 939.4 um2) in the final database, with the trees balanced against each other; 7.24% (25,082) before, in `route-11` | `route-15`, f3b0bf1, own layout check; `route-11`, 281cb18 |
-| Phase tree insertion at SS | balanced | functional mode: means of 686.6, 677.4, 692.1 and 689.6 ps; test mode, with the register tree: 605.3 to 624.3 ps; 66 to 131 ps spread within a tree (placement parasitics) | `cts-15`, f3b0bf1, tree report |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | 141,745 placed; 157,691 standard cells in the final database, taps and fillers aside | `place-17`, e21099f; `route-17`, e21099f, own layout check |
+| Utilization | 53% | 50.7% placed, 53.2% in the final database | `place-17`, e21099f; `route-17`, e21099f, own layout check |
+| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-17`, e21099f, own layout check |
+| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-17`, e21099f, own layout check |
+| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-17`, e21099f, own layout check |
+| SLVT share | at most 25% of instances | 4.4% | `route-17`, e21099f, own layout check |
+| Hold buffers | under 8% of cell area | 3.06% (10,075 buffers, 734.6 um2) in the final database; 3.85% (12,886) in `route-15`, 7.24% (25,082) in `route-11` before the trees were balanced | `route-17`, e21099f, own layout check; `route-15`, f3b0bf1; `route-11`, 281cb18 |
+| Phase tree insertion at SS | balanced | functional mode: means of 609.4, 615.3, 609.6 and 618.0 ps; test mode, with the register tree: 558.2 to 598.9 ps; 72 to 109 ps spread within a phase tree in functional mode (placement parasitics) | `cts-17`, e21099f, tree report |
 | Coverage | 90% of lines and branches | 99.9% of lines (1,724 of 1,726) and 99.9% of branches (740 of 741), no exclusion | sign-off function checks (`make ci-function`), e21099f |
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (`make ci-function`), e21099f |
-| Global-route overflow | none | 0, 21.5% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-15`, f3b0bf1; `grt-11c`, c8213bd |
-| Detailed route | clean | the router ends with no violation after nine iterations (2 h 37 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-15`, f3b0bf1; `route-12`, 825dcff |
+| Global-route overflow | none | 0, 20.5% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-17`, e21099f; `grt-11c`, c8213bd |
+| Detailed route | clean | the router ends with no violation after eight iterations (2 h 57 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-17`, e21099f; `route-12`, 825dcff |
 | Static IR drop | 2.4% func, 3% shift | the IR check passes in the shift variant on the clean route; func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%, on the trial route | `route-15` sign-off (shift variant), f3b0bf1; `route-10` sign-off, 8d96397 |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of the clean route (sign-off gate-level check, no cell delays) | `route-15` sign-off (shift variant), f3b0bf1 |
 
@@ -90,29 +85,24 @@ The worst paths of each mode at SS and FF, from the `shift` variant's timing vie
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with setup and hold repair, global route with repair and antennas, detailed route and fill, and the final database, netlist and GDS |
-| `make flow-eco` | the timing ECO on the final database: hold repair on its extracted parasitics, the touched nets routed again, and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco` (not yet part of `make signoff`) |
+| `make flow-eco` | the timing ECO on the final database: slew, capacitance and hold repair on its extracted parasitics, the touched nets routed again, and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco` (not yet part of `make signoff`) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and `-D power=shift` side by side (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
 | `make own-checks` | the own checks on the final layout: chains, phases, SLVT and hold-buffer share, utilization and outline, the scan description, the scan shift simulation and the four-state reset simulation |
 | `make scan-description` | regenerate `doc/scan/` from the final database |
 
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
-has changed. In run `final-09` (commit 0215174, eight threads) synthesis, floorplan and
-placement took 21 minutes, the clock tree with its repair 18, and global routing without repair
-32; with the layer adjustments of commit 281cb18 global routing took 25 (`grt-11d`), and 15 with
-the trees balanced (`grt-15`). The full detailed route of `route-15`, twelve threads, took
-2 hours 37 minutes over nine iterations with a peak of 43 GB, so nothing else of size fits beside
-it. The trial route stops after the first iteration. Fill, final report and GDS take about 10
-minutes. A whole `signoff
-run` of both power variants side by side, six jobs each, took 87 minutes on the trial route
-(`route-10`), and holds about 11 GB a variant, so nothing larger than a global route fits beside
-two of them. The own checks take about 25 to 45 minutes, most of it the Verilator build of the
-scan shift simulation, whose build holds about 16 GB, so it does not fit beside two sign-off
-runs. Every target that depends on the final GDS (`make signoff`, `own-checks`,
-`flow-route-image`, `scan-description`) first brings the flow up to date: after a change to a
-stage's inputs it reruns that stage and every later one, a full route among them. The final
-database of `route-15` is older than commit 77eba15, which changed the tree stage's inputs, so
-these targets rebuild from the tree stage; run the scripts that they call directly to use it as
-it is. With `FLOW_ROUTE_TRIAL=1` the route stops after the router's first iteration.
+has changed. In run `route-17` (commit e21099f, eight threads, twelve for detailed routing)
+synthesis, floorplan and placement took 23 minutes, the clock tree with its repair 20,
+global routing 12, the detailed route 3 hours 5 minutes over eight iterations with a peak of
+41 GB, so nothing else of size fits beside it, and fill, final report and GDS about 10. The trial
+route stops after the first iteration (`FLOW_ROUTE_TRIAL=1`). A whole `signoff run` of both
+power variants side by side, six jobs each, took 87 minutes on the trial route (`route-10`), and
+holds about 11 GB a variant, so nothing larger than a global route fits beside two of them. The
+own checks take about 25 to 45 minutes, most of it the Verilator build of the scan shift
+simulation, whose build holds about 16 GB, so it does not fit beside two sign-off runs. Every
+target that depends on the final GDS (`make signoff`, `own-checks`, `flow-route-image`,
+`scan-description`) first brings the flow up to date: after a change to a stage's inputs it
+reruns that stage and every later one, a full route among them.
 
 `build/` holds every result and is not committed. Make it a link to a folder under
 `/var/cache` if you want results to outlive the checkout.
