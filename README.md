@@ -58,8 +58,8 @@ views, are in `runs/timing/route-15.rst`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -182.8 ps on 86 endpoints in func and bist on the clean route, an unnamed register into the memory BIST's mismatch registers; TT and FF met; -160.9 ps on the trial route `route-11` | `route-15` sign-off (shift variant), f3b0bf1; `route-11` sign-off slack check, 281cb18 |
-| Hold at SS and FF, every mode | no violation | func and bist: -32.7 ps at FF (77 endpoints), -13.0 ps at TT (2), met at SS; shift -104.7 ps at FF (41), capture -104.7 ps at FF (331), shift paths between the alignment's aligned_rows flops | `route-15` sign-off (shift variant), f3b0bf1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -50.7 ps on 46 endpoints in func and bist (the memory BIST's polarity tag into its mismatch registers); -182.8 ps on 86 endpoints on `route-15` | `route-17` sign-off slack check alone (shift variant), e21099f; `route-15` sign-off (shift variant), f3b0bf1 |
+| Hold at SS and FF, every mode | no violation | func and bist met; capture -44.0 ps at FF (334 endpoints), -11.4 ps at SS (23); shift -9.2 ps at FF (15), -11.4 ps at SS (4), scan-input and interpolator paths; on `route-15` func -32.7 ps and shift and capture -104.7 ps at FF | `route-17` sign-off slack check alone (shift variant), e21099f; `route-15` sign-off (shift variant), f3b0bf1 |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 135,061 (143,821 cell instances in the synthesized netlist, 8,760 of them buffers and ties, own count of `1_2_yosys.v`); 145,795 in all at freeze | `place-17`, e21099f; `place-06`, 6c091e2 |
 | Placed instances | about 50,000 (estimate), ceiling 100,000 | 141,745 placed; 157,691 standard cells in the final database, taps and fillers aside | `place-17`, e21099f; `route-17`, e21099f, own layout check |
 | Utilization | 53% | 50.7% placed, 53.2% in the final database | `place-17`, e21099f; `route-17`, e21099f, own layout check |
@@ -73,8 +73,8 @@ views, are in `runs/timing/route-15.rst`.
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (`make ci-function`), e21099f |
 | Global-route overflow | none | 0, 20.5% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-17`, e21099f; `grt-11c`, c8213bd |
 | Detailed route | clean | the router ends with no violation after eight iterations (2 h 57 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-17`, e21099f; `route-12`, 825dcff |
-| Static IR drop | 2.4% func, 3% shift | the IR check passes in the shift variant on the clean route; func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%, on the trial route | `route-15` sign-off (shift variant), f3b0bf1; `route-10` sign-off, 8d96397 |
-| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of the clean route (sign-off gate-level check, no cell delays) | `route-15` sign-off (shift variant), f3b0bf1 |
+| Static IR drop | 2.4% func, 3% shift | the IR check passes in the shift variant on `route-15` (not yet run on `route-17`); func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%, on the trial route | `route-15` sign-off (shift variant), f3b0bf1; `route-10` sign-off, 8d96397 |
+| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of `route-15` (not yet run on `route-17`) (sign-off gate-level check, no cell delays) | `route-15` sign-off (shift variant), f3b0bf1 |
 
 ## Using the repository
 
