@@ -28,38 +28,42 @@ synthesized again they came out as ripple chains that missed setup by 181.6 ps a
 The newest database is `route-17`: the flow of commit e21099f (with the slew and capacitance
 margins of commit 9460d10) run by `make flow-final` from synthesis to GDS, with no hand edit
 (run record Route of the frozen RTL's fixes). Placement met setup at SS (+43.3 ps, 141,745 cells),
-the tree stage left setup met and hold at -29.9 ps on report-stream input registers, and global
-routing ended with no overflow. The router ended with no violation after eight iterations (2 hours 57 minutes, twelve threads, 40.2 GB at its peak). Sign-off's slack and electrical checks alone (`--only slack,electrical`, `shift` variant) give: setup -50.7 ps at SS in func and bist on 46 endpoints (the BIST's polarity tag into its mismatch registers, against -182.8 ps on `route-15`); hold met in func and bist, -44.0 ps at FF in capture (334 endpoints) and -9.2 ps at FF in shift (15); 229 pins over the slew limit at SS (worst 0.47 ns, against 1,406 and 0.98 ns) and none over its capacitance limit. The whole sign-off has not run on `route-17`. Of the own checks, the layout check passes on it (157,691 standard cells, utilization 53.2%, hold buffers 3.06% of the cell area, SLVT 4.4%, 16 chains of 1,621 to 1,622 flops) and the scan description was generated from it, and the four-state reset simulation leaves `reg_irq` unknown with the interrupt enable written, as on `route-15` (listed); the scan shift simulation ran with the chain description of `route-15`, which it had read before the new one was written, and failed chain 1, the one chain whose length and polarity changed (the other 15 pass); it has not been run again (listed).
+the tree stage left setup met and hold at -29.9 ps on report-stream input registers, global
+routing ended with no overflow, and the router ended with no violation after eight iterations
+(2 hours 57 minutes, twelve threads, 40.2 GB at its peak).
 
-The last sign-off is that of `route-15` (commit f3b0bf1, its tree-delay nets renamed by a script
-as commit 77eba15 names them), run by hand with both power variants side by side, seven jobs each,
-and stopped before either printed its final verdict, so it is not a whole run (run record First
-clean detailed route). In its `shift` variant lock, size, design, structure, grid, placement,
-bench, coverage, equivalence, macros, crossings, power, parasitics, corners, IR, gate-level
-simulation, LVS (metal and vias traced to the cells' pins, since the kit has no LVS deck), DRC
-(in the 157 of the die's 782 windows that the deck ran on), routing, exceptions, SDC, constraints
-and goals passed. Open there: slack (setup -182.8 ps at SS in func and bist into the memory
-BIST's mismatch registers; hold -32.7 ps at FF in func, -104.7 ps at FF in shift and capture),
-electrical (1,406 pins over the slew limit at SS, 7 over their capacitance limit), clocks (12 port
-registers over 5% of the period from the mean arrival, 218 clock pins over the clock slew limit),
-and the RTL match failed (2,712 registers' next states differ), whose cause the changes above
-remove. Each has its row in `signoff/pending` with its figures. The last whole sign-off of both
-variants that ran every check is still that of the trial route `route-10`
-(`runs/10-whole-signoff.rst`), whose figures `runs/signoff.csv` holds.
+The last whole sign-off is that of `route-17`, run by `make signoff SIGNOFF_RECORD=1` at commit
+f256d65: both power variants side by side, six jobs each, 88 minutes, each to its final verdict,
+then the own checks (run record Whole sign-off of route-17; `runs/signoff.csv` holds its
+figures). Both variants end `SIGNOFF FAIL` with 25 checks passed: lock, size, design, structure,
+grid, placement, bench, coverage, mutants, equivalence, macros, crossings, power, IR, parasitics,
+corners, gate-level simulation, LVS (metal and vias traced to the cells' pins, since the kit has
+no LVS deck), DRC (in the 157 of the die's 782 windows that the deck drew), routing, exceptions,
+SDC, constraints, goals and faults. The RTL match failed only on its own pending row: the final
+netlist matches the RTL, so the row is removed. Open: slack (setup -50.7 ps at SS in func and
+bist on 46 endpoints, the memory BIST's polarity tag into its mismatch registers; hold met in
+func and bist, -44.0 ps at FF in capture on 334 endpoints and -9.2 ps at FF in shift on 15),
+electrical (229 pins over the slew limit at SS, worst 0.47 ns; the 16 `scan_out` ports have no
+buffer), clocks (14 port registers 53.7 ps at worst from the mean arrival at SS, against 52.1;
+90 clock pins over the 60 ps clock slew at TT, worst 144.6 ps). Each has its row in
+`signoff/pending` with its figures and cause. Of the own checks, the layout check, the scan
+description and the scan shift simulation (all 16 chains flushed through the final netlist with
+the four scan clocks staggered) pass; the four-state reset simulation leaves `reg_irq` unknown
+with the interrupt enable written (listed).
 
 The timing ECO stage (`make flow-eco`) repaired slew, capacitance and hold on `route-15` (hold
 from -104.7 to +3.7 ps on its own view, 3,001 cells added), but routing its touched nets has not
 yet ended in a run (run record Timing ECO stage on the clean route), so it is not part of
 `make signoff`.
 
-The worst paths of each mode at SS and FF on `route-15`, from the `shift` variant's timing
-views, are in `runs/timing/route-15.rst`.
+The worst paths of each mode at SS and FF on `route-17`, from the `shift` variant's timing
+views, are in `runs/timing/route-17.rst`; those of `route-15` in `runs/timing/route-15.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -50.7 ps on 46 endpoints in func and bist (the memory BIST's polarity tag into its mismatch registers); -182.8 ps on 86 endpoints on `route-15` | `route-17` sign-off slack check alone (shift variant), e21099f; `route-15` sign-off (shift variant), f3b0bf1 |
-| Hold at SS and FF, every mode | no violation | func and bist met; capture -44.0 ps at FF (334 endpoints), -11.4 ps at SS (23); shift -9.2 ps at FF (15), -11.4 ps at SS (4), scan-input and interpolator paths; on `route-15` func -32.7 ps and shift and capture -104.7 ps at FF | `route-17` sign-off slack check alone (shift variant), e21099f; `route-15` sign-off (shift variant), f3b0bf1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -50.7 ps on 46 endpoints in func and bist (the memory BIST's polarity tag into its mismatch registers); -182.8 ps on 86 endpoints on `route-15` | `route-17` whole sign-off (both variants), e21099f; `route-15` sign-off (shift variant), f3b0bf1 |
+| Hold at SS and FF, every mode | no violation | func and bist met (+0.2 ps at FF); capture -44.0 ps at FF (334 endpoints), -25.5 ps at TT (58), -11.4 ps at SS (23); shift -9.2 ps at FF (15), -11.4 ps at SS (4), scan-input and interpolator paths; on `route-15` func -32.7 ps and shift and capture -104.7 ps at FF | `route-17` whole sign-off (both variants), e21099f; `route-15` sign-off (shift variant), f3b0bf1 |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 135,061 (143,821 cell instances in the synthesized netlist, 8,760 of them buffers and ties, own count of `1_2_yosys.v`); 145,795 in all at freeze | `place-17`, e21099f; `place-06`, 6c091e2 |
 | Placed instances | about 50,000 (estimate), ceiling 100,000 | 141,745 placed; 157,691 standard cells in the final database, taps and fillers aside | `place-17`, e21099f; `route-17`, e21099f, own layout check |
 | Utilization | 53% | 50.7% placed, 53.2% in the final database | `place-17`, e21099f; `route-17`, e21099f, own layout check |
@@ -73,8 +77,8 @@ views, are in `runs/timing/route-15.rst`.
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (`make ci-function`), e21099f |
 | Global-route overflow | none | 0, 20.5% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-17`, e21099f; `grt-11c`, c8213bd |
 | Detailed route | clean | the router ends with no violation after eight iterations (2 h 57 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-17`, e21099f; `route-12`, 825dcff |
-| Static IR drop | 2.4% func, 3% shift | the IR check passes in the shift variant on `route-15` (not yet run on `route-17`); func: worst 7.0 mV on VDD and 7.7 mV on VSS at 0.70 V, about 1.1%, on the trial route | `route-15` sign-off (shift variant), f3b0bf1; `route-10` sign-off, 8d96397 |
-| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist of `route-15` (not yet run on `route-17`) (sign-off gate-level check, no cell delays) | `route-15` sign-off (shift variant), f3b0bf1 |
+| Static IR drop | 2.4% func, 3% shift | func 0.93% on VDD and 1.30% on VSS; shift 0.57% and 0.55% (static, at the 192 points of the power sources) | `route-17` whole sign-off, e21099f |
+| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `route-17` whole sign-off, e21099f |
 
 ## Using the repository
 
@@ -96,8 +100,8 @@ synthesis, floorplan and placement took 23 minutes, the clock tree with its repa
 global routing 12, the detailed route 3 hours 5 minutes over eight iterations with a peak of
 41 GB, so nothing else of size fits beside it, and fill, final report and GDS about 10. The trial
 route stops after the first iteration (`FLOW_ROUTE_TRIAL=1`). A whole `signoff run` of both
-power variants side by side, six jobs each, took 87 minutes on the trial route (`route-10`), and
-holds about 11 GB a variant, so nothing larger than a global route fits beside two of them. The
+power variants side by side, six jobs each, took 88 minutes on `route-17` (87 on the trial route
+`route-10`), and holds about 11 GB a variant, with peaks that left under 3 GB free beside a 6 GB job, so nothing larger than a global route fits beside two of them. The
 own checks take about 25 to 45 minutes, most of it the Verilator build of the scan shift
 simulation, whose build holds about 16 GB, so it does not fit beside two sign-off runs. Every
 target that depends on the final GDS (`make signoff`, `own-checks`, `flow-route-image`,
