@@ -26,10 +26,20 @@ report_tns -min -digits 1
 # Keep every placed cell where it is
 # Only the buffers that repair adds, and the cells that it resizes, may move
 # in detailed placement, so the rest of the routing stays as it is. Global
-# routing starts its incremental mode from the routed block's guides before
-# any change, so that it later routes only the nets whose wiring is removed.
+# routing starts its incremental mode before any change, so that it later
+# routes only the nets whose wiring is removed.
+#
+# In a session that starts from a routed database, global routing's
+# incremental mode counts every routed net's wires as obstructions, so the
+# capacity it sees is what the detailed route has left free. The flow's layer
+# adjustments (grt_setup.tcl), and the platform's that the database keeps,
+# would derate that capacity a second time: on route-15 the touched nets'
+# global route then ran on in maze routing (run record Timing ECO stage on the
+# clean route). The stage sets them to zero.
 remove_fillers
-source $::env(TRIGLAV_FLOW)/grt_setup.tcl
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  set_global_routing_layer_adjustment $layer 0
+}
 log_cmd global_route -start_incremental -allow_congestion
 set block [ord::get_db_block]
 set locked {}
@@ -42,11 +52,44 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair slew and capacitance, then hold, on the extracted parasitics
-# Setup repair is left to the earlier stages, since on a routed database it
-# rebuilds nets from routes that miss some of their pins and stops (RSZ-0074).
+# Buffer the scan outputs
+# Scan stitching connects each chain's last flop straight to its scan_out
+# port, after the flow has buffered the ports, and sign-off's electrical
+# check wants a buffer between every port and its logic (route-17: 16 ports).
+# Each buffer stands by its port.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![string match {scan_out\[*\]} $name] } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron] }]
+  regexp {\[([0-9]+)\]} $name -> index
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    -location [list $x $y] -buffer_name scan_out_buffer_${index}_ -net_name scan_out_buffered_${index}_
+  puts "eco: $name buffered at ($x, $y)"
+}
+
+# Repair slew and capacitance, then setup and hold, on the extracted parasitics
+# Setup repair only resizes cells and swaps their threshold voltage: on a
+# routed database its buffering rebuilds nets from routes that miss some of
+# their pins and stops (RSZ-0074), and a pin swap would change a net that the
+# stage does not see as touched. route-17's worst setup path (-50.7 ps, the
+# memory BIST's polarity tag into its mismatch registers) runs through an
+# XOR2x2 at 0.14 ns input slew and an OR5x1 driving 21 fF. Nets that repair
+# adds or splits have no wire parasitics in this view (EST-0027), so its
+# slack is optimistic on them until the final report's extraction.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
+if { [catch {
+  log_cmd repair_timing -setup -setup_margin 0 -sequence "sizeup,vt_swap" \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_last_gasp -verbose
+} message] } {
+  puts "eco: setup repair stopped: $message"
+}
+report_worst_slack -max -digits 1
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -max_buffer_percent $::env(TRIGLAV_ECO_BUFFER_PERCENT) -verbose
 
@@ -100,10 +143,11 @@ puts "eco: $added cells added, $resized resized, wiring removed from $wires of [
 
 # Route the touched nets again
 # On route-15, with the stage's 3,001 new cells, global routing's incremental
-# mode ran on in maze routing for over 20 minutes without an end in sight, so
-# its congestion passes are bounded and what overflow is left goes to the
-# detailed router, which reports its own violations.
-log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+# mode ran on in maze routing for over 20 minutes without an end in sight.
+# The touched nets are short (a hold buffer sits by its load), so they are
+# routed globally without capacity limits and without congestion passes, and
+# the detailed router, which sees the real tracks, settles them.
+log_cmd global_route -end_incremental -infinite_cap -allow_congestion -congestion_iterations 1 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

@@ -119,7 +119,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha | $(FLOW_RESULTS)/5_route
 FLOW_ECO_RESULTS   = $(FLOW_WORK)/results/asap7/triglav_bfd/eco
 FLOW_INPUTS_eco    = $(FLOW_STAMPS)/finish.sha flow/eco.tcl
 FLOW_ECO_BUFFERS  ?= 2
-FLOW_ARGS_eco      = $(FLOW_ECO_BUFFERS)
+# The stage runs beside a sign-off run, at a thread count of its own
+FLOW_ECO_THREADS  ?= 4
+FLOW_ARGS_eco      = $(FLOW_ECO_BUFFERS) $(FLOW_ECO_THREADS)
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/finish.sha
 
 .PHONY: flow-eco
@@ -127,7 +129,7 @@ flow-eco: $(FLOW_ECO_RESULTS)/6_final.gds
 
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(FLOW_ECO_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ROUTE_THREADS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ECO_THREADS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
 	  TRIGLAV_ECO_INPUT=$(abspath $(FLOW_RESULTS)/6_final.odb) \
 	  TRIGLAV_ECO_PARASITICS=$(abspath $(FLOW_RESULTS)/6_final.spef) \
 	  TRIGLAV_ECO_BUFFER_PERCENT=$(FLOW_ECO_BUFFERS) run
