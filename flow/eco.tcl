@@ -30,7 +30,8 @@ report_tns -min -digits 1
 # routes only the nets whose wiring is removed.
 #
 # In a session that starts from a routed database, global routing's
-# incremental mode counts every routed net's wires as obstructions, so the
+# incremental mode builds its grid anew, and (as read in an earlier version of
+# its source) counts every routed net's wires as obstructions, so the
 # capacity it sees is what the detailed route has left free. The flow's layer
 # adjustments (grt_setup.tcl), and the platform's that the database keeps,
 # would derate that capacity a second time: on route-15 the touched nets'

@@ -51,10 +51,13 @@ description and the scan shift simulation (all 16 chains flushed through the fin
 the four scan clocks staggered) pass; the four-state reset simulation leaves `reg_irq` unknown
 with the interrupt enable written (listed).
 
-The timing ECO stage (`make flow-eco`) repaired slew, capacitance and hold on `route-15` (hold
-from -104.7 to +3.7 ps on its own view, 3,001 cells added), but routing its touched nets has not
-yet ended in a run (run record Timing ECO stage on the clean route), so it is not part of
-`make signoff`.
+The timing ECO stage (`make flow-eco`) has not yet given a routed database. On `route-17` it
+buffered the 16 `scan_out` ports and repaired slew, capacitance, setup (by sizing) and hold on
+its own view (setup from -50.9 to +0.8 ps, hold from -44.9 to +10.0 ps, 2,794 cells added), and
+global routing of the touched nets took seconds, but the detailed router worked through the whole
+die at the pace and memory of a full route (39.4 GB) and stopped 41 minutes into its first
+iteration on a pin without an access point (run record Timing ECO on route-17). It is not part
+of `make signoff`; repair before detailed routing is the next step.
 
 The worst paths of each mode at SS and FF on `route-17`, from the `shift` variant's timing
 views, are in `runs/timing/route-17.rst`; those of `route-15` in `runs/timing/route-15.rst`.
@@ -89,7 +92,7 @@ views, are in `runs/timing/route-17.rst`; those of `route-15` in `runs/timing/ro
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with setup and hold repair, global route with repair and antennas, detailed route and fill, and the final database, netlist and GDS |
-| `make flow-eco` | the timing ECO on the final database: slew, capacitance and hold repair on its extracted parasitics, the touched nets routed again, and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco` (not yet part of `make signoff`) |
+| `make flow-eco` | the timing ECO on the final database: `scan_out` port buffers, slew, capacitance, setup (sizing only) and hold repair on its extracted parasitics, the touched nets routed again, and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco` (four threads; not yet part of `make signoff`, and its detailed route has not yet ended in a run) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and `-D power=shift` side by side (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
 | `make own-checks` | the own checks on the final layout: chains, phases, SLVT and hold-buffer share, utilization and outline, the scan description, the scan shift simulation and the four-state reset simulation |
 | `make scan-description` | regenerate `doc/scan/` from the final database |
