@@ -277,6 +277,7 @@ proc port_net { block name } {
 set row_height [expr { 10 * $dbu }]
 set test_mode [port_net $block test_mode]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report [format "%-6s %-6s %-7s %s" chain phase length "first ... last"]
 
@@ -366,11 +367,26 @@ for { set phase 0 } { $phase < $phase_count } { incr phase } {
     [$gate findITerm B] connect $test_mode
     set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm Y] connect $gated
-    $sink connect $gated
+
+    # Buffer the port where the flow's port buffering has not
+    # The RTL ties scan_out low, so the flow finds a tie cell on it and puts no
+    # buffer there, and sign-off's electrical check wants a buffer between each
+    # port and its logic (route-17: the 16 scan_out ports).
+    set core [$block getCoreArea]
+    set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+    if { $sink eq $out_port } {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect $gated
+      set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+      [$buffer findITerm Y] connect $port_net
+      $out_port connect $port_net
+      $buffer setLocation [expr { [$core xMin] + 2 * $dbu }] [expr { [$pin_box yMin] }]
+      $buffer setPlacementStatus PLACED
+    } else {
+      $sink connect $gated
+    }
 
     # Place the gate by its port, so that test_mode to scan_out stays short
-    set pin_box [[lindex [$out_port getBPins] 0] getBBox]
-    set core [$block getCoreArea]
     $gate setLocation [expr { [$core xMin] + 2 * $dbu }] [expr { [$pin_box yMin] }]
     $gate setPlacementStatus PLACED
 
