@@ -54,13 +54,22 @@ foreach inst [$block getInsts] {
 }
 
 # Buffer the scan outputs
-# Scan stitching connects each chain's last flop straight to its scan_out
-# port, after the flow has buffered the ports, and sign-off's electrical
-# check wants a buffer between every port and its logic (route-17: 16 ports).
-# Each buffer stands by its port.
+# Scan stitching before commit c33dd4e joined each chain's test-mode gate
+# straight to its scan_out port, and sign-off's electrical check wants a
+# buffer between every port and its logic (route-17: 16 ports). Each buffer
+# stands by its port; a port that a buffer already drives is left alone.
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { ![string match {scan_out\[*\]} $name] } {
+    continue
+  }
+  set driven_by_buffer 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set driven_by_buffer 1
+    }
+  }
+  if { $driven_by_buffer } {
     continue
   }
   set box [$bterm getBBox]
