@@ -11,11 +11,24 @@ export POST_CTS_TCL           = $(TRIGLAV_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# Hold margin of the tree, global-route and ECO stages
+# It replaces config.mk's 10 ps, which placement's stages do not use. On
+# route-17 the flow's own timing at global route (grt-17, global-route
+# parasitics, both corners) gave hold -31.4 ps where sign-off gave -44.0 ps on
+# the routed block, 12.6 ps more optimistic, and repair at global route with a
+# 10 ps margin ended at +1.7 ps (grt-17r), 8.3 ps short of it after
+# legalization and rerouting. The margin covers both, 21 ps, rounded up to 25.
+export HOLD_SLACK_MARGIN = 25
+
 # Global route and antennas
-# Repair at global route ran over 45 minutes and stopped at -117 ps, on the
-# matrix store's write enable (grt-07): it is left out, and setup and
-# hold are judged on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route (slew and capacitance, setup, hold) runs before the
+# detailed route, since an ECO after it works through the whole die (eco-17). On
+# grt-17r (the tree of cts-17) it took 54 minutes with eight threads and
+# brought the flow's timing at global route from setup -64.0 and hold -31.4 ps
+# to +0.3 and +1.7 ps, and slew violators from 64 to 24, with no overflow.
+# (On an older netlist, grt-07, it had run over 45 minutes and stopped at
+# -117 ps on the matrix store's write enable.)
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TRIGLAV_FLOW)/grt_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
