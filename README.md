@@ -30,7 +30,12 @@ margins of commit 9460d10) run by `make flow-final` from synthesis to GDS, with 
 (run record Route of the frozen RTL's fixes). Placement met setup at SS (+43.3 ps, 141,745 cells),
 the tree stage left setup met and hold at -29.9 ps on report-stream input registers, global
 routing ended with no overflow, and the router ended with no violation after eight iterations
-(2 hours 57 minutes, twelve threads, 40.2 GB at its peak).
+(2 hours 57 minutes, twelve threads, 40.2 GB at its peak). The flow has changed since, and
+the changes have not yet run through a full route: scan stitching buffers the `scan_out` ports
+(commit c33dd4e), and the global-route stage repairs slew, setup and hold before the detailed
+route, with a hold margin of 25 ps derived from `route-17`'s sign-off (commit 22435e1; run record
+Repair at global route, and the scan_out buffers at placement). `make signoff` at the current
+commit therefore reruns the flow from placement.
 
 The last whole sign-off is that of `route-17`, run by `make signoff SIGNOFF_RECORD=1` at commit
 f256d65: both power variants side by side, six jobs each, 88 minutes, each to its final verdict,
@@ -100,7 +105,7 @@ views, are in `runs/timing/route-17.rst`; those of `route-15` in `runs/timing/ro
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
 has changed. In run `route-17` (commit e21099f, eight threads, twelve for detailed routing)
 synthesis, floorplan and placement took 23 minutes, the clock tree with its repair 20,
-global routing 12, the detailed route 3 hours 5 minutes over eight iterations with a peak of
+global routing 12 (54 with the repair that the stage now runs, trial `grt-17r`, eight threads), the detailed route 3 hours 5 minutes over eight iterations with a peak of
 41 GB, so nothing else of size fits beside it, and fill, final report and GDS about 10. The trial
 route stops after the first iteration (`FLOW_ROUTE_TRIAL=1`). A whole `signoff run` of both
 power variants side by side, six jobs each, took 88 minutes on `route-17` (87 on the trial route
