@@ -11,14 +11,18 @@ export POST_CTS_TCL           = $(TRIGLAV_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# Hold margin of the tree, global-route and ECO stages
-# It replaces config.mk's 10 ps, which placement's stages do not use. On
-# route-17 the flow's own timing at global route (grt-17, global-route
-# parasitics, both corners) gave hold -31.4 ps where sign-off gave -44.0 ps on
-# the routed block, 12.6 ps more optimistic, and repair at global route with a
-# 10 ps margin ended at +1.7 ps (grt-17r), 8.3 ps short of it after
-# legalization and rerouting. The margin covers both, 21 ps, rounded up to 25.
-export HOLD_SLACK_MARGIN = 25
+# Hold margin
+# config.mk's 10 ps stands for every stage. On route-17 the flow's own timing
+# at global route (grt-17, global-route parasitics, both corners) gave hold
+# -31.4 ps where sign-off gave -44.0 ps on the routed block, 12.6 ps more
+# optimistic, and repair at global route with the 10 ps margin ended at
+# +1.7 ps (grt-17r), 8.3 ps short of it: covering both takes 21 ps. A margin
+# that wide does not fit one stage: after grt-17r's repair 13 endpoints (per
+# clock group) sat under 10 ps of hold slack, 1,822 under 12, 7,778 under 15
+# and 38,728 under 20, and a trial at 25 ps (grt-17r25) found 28,733
+# endpoints to repair and was stopped after 20 minutes at 1,036 buffers. The
+# rest of the gap stays a listed hold miss until its cause, not yet traced,
+# is removed (run record Repair at global route).
 
 # Global route and antennas
 # Repair at global route (slew and capacitance, setup, hold) runs before the

@@ -4,7 +4,7 @@ Repair at global route, and the scan_out buffers at placement
 Two trial runs, each in a scratch folder of its own, that decide the settings of the next full
 route: ``grt-17r``, the global-route stage with its repair on the tree of ``cts-17``, and
 ``place-exp``, the placement stage with scan stitching that buffers the ``scan_out`` ports. Both
-started from ``route-17``'s own stage databases (the flow of commit e21099f), eight and six
+(and the third, ``grt-17r25``, below) started from ``route-17``'s own stage databases (the flow of commit e21099f), eight and six
 threads, by hand with the flow's ``make`` command line and the one setting under trial.
 
 grt-17r: repair at global route
@@ -47,11 +47,26 @@ Overflow                       0           0
 On the routed block the whole sign-off gave setup -50.7 ps and hold -44.0 ps (run record Whole
 sign-off of route-17): the flow's timing at global route was 13.3 ps pessimistic for setup and
 12.6 ps optimistic for hold. Hold repair at global route with a 10 ps margin ended 8.3 ps short
-of the margin once legalization and the incremental global route had run. The flow's hold margin
-for the tree, global-route and ECO stages is therefore 25 ps (12.6 + 8.3 = 21 ps, rounded up), in
-``flow/backend.mk``; placement's stages do not use it. Repair at global route is now part of the
-flow (``SKIP_INCREMENTAL_REPAIR = 0``). A second trial with the 25 ps margin (``grt-17r25``) had
-been started when this record was written; its figures are not in it.
+of the margin once legalization and the incremental global route had run, so a margin that
+covers both would be 21 ps.
+
+A second trial with a 25 ps margin (``grt-17r25``, the same tree, the margin on the command line)
+found 28,733 endpoints under the margin before hold repair, against 1,424 at 10 ps, and had
+reached iteration 330 of its hold repair (1,036 buffers, worst -2.5 ps) after about 20 minutes
+when it was stopped, to land this record. The flow's timing on ``grt-17r``'s database counts the
+endpoints under each hold slack (``report_checks -path_delay min -slack_max``, one endpoint a
+clock group, so an endpoint timed in several groups counts in each):
+
+==============  =====  =====  =====  =====  =====  =====  ======  ======
+Slack under     10 ps  11 ps  12 ps  13 ps  14 ps  15 ps  20 ps   25 ps
+==============  =====  =====  =====  =====  =====  =====  ======  ======
+Endpoints       13     699    1,822  3,337  5,243  7,778  38,728  52,975
+==============  =====  =====  =====  =====  =====  =====  ======  ======
+
+Most of the block's endpoints sit between 10 and 25 ps, so a margin of 21 ps does not fit one
+stage's repair. The flow keeps its 10 ps margin, and the rest of the gap (an estimated -11 ps at
+the worst endpoint after routing) stays a listed hold miss until its cause, not yet traced, is
+removed. Repair at global route is now part of the flow (``SKIP_INCREMENTAL_REPAIR = 0``).
 
 place-exp: scan_out buffers at stitching
 ----------------------------------------

@@ -33,9 +33,10 @@ routing ended with no overflow, and the router ended with no violation after eig
 (2 hours 57 minutes, twelve threads, 40.2 GB at its peak). The flow has changed since, and
 the changes have not yet run through a full route: scan stitching buffers the `scan_out` ports
 (commit c33dd4e), and the global-route stage repairs slew, setup and hold before the detailed
-route, with a hold margin of 25 ps derived from `route-17`'s sign-off (commit 22435e1; run record
-Repair at global route, and the scan_out buffers at placement). `make signoff` at the current
-commit therefore reruns the flow from placement.
+route at the flow's 10 ps hold margin (commit 22435e1). `route-17`'s sign-off calls for 21 ps of
+margin at global route, which one stage's repair cannot carry, since most endpoints sit between
+10 and 25 ps of hold slack there (run record Repair at global route, and the scan_out buffers at
+placement). `make signoff` at the current commit therefore reruns the flow from placement.
 
 The last whole sign-off is that of `route-17`, run by `make signoff SIGNOFF_RECORD=1` at commit
 f256d65: both power variants side by side, six jobs each, 88 minutes, each to its final verdict,
