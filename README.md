@@ -88,6 +88,8 @@ views, are in `runs/timing/route-17.rst`; those of `route-15` in `runs/timing/ro
 | Detailed route | clean | the router ends with no violation after eight iterations (2 h 57 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-17`, e21099f; `route-12`, 825dcff |
 | Static IR drop | 2.4% func, 3% shift | func 0.93% on VDD and 1.30% on VSS; shift 0.57% and 0.55% (static, at the 192 points of the power sources) | `route-17` whole sign-off, e21099f |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `route-17` whole sign-off, e21099f |
+| Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | open: 14 of 472 `core_clk` port registers at SS up to 53.7 ps from the mean (limit 52.1); 90 clock pins over 60 ps at TT, worst 144.6 ps, on leaf nets routed on M2 and M3 | `route-17` whole sign-off, e21099f |
+| Signal slew and port buffers | within the library limits; a buffer at every port | open: 229 pins over the 0.32 ns slew limit at SS (worst 0.47 ns); the 16 `scan_out` ports unbuffered (stitching buffers them from commit c33dd4e, not yet routed) | `route-17` whole sign-off, e21099f |
 
 ## Using the repository
 
