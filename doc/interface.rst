@@ -521,7 +521,9 @@ frees both banks, empties the lanes, the alignment and the matrix store, stops t
 stops the BIST, and clears REPORT_COUNT, BIST_RESULT and AVG_SNR. A report that is being
 received is lost, and the sender must start it again after a new START. The register port
 keeps every register and its events. It shows CORE_RESET in STATUS, and refuses START and
-BIST_START until the core has left reset. A request in flight is dropped as given above.
+BIST_START until the core has left reset. A request in flight is dropped as given above. An
+event that the core raises less than one ``reg_clk`` cycle before its reset begins may be lost,
+as the register port ignores the core's events from the cycle in which it sees CORE_RESET.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~

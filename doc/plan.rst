@@ -754,6 +754,15 @@ Changes after freeze
   now ``carry_add`` instances, 18 in all, mapped for their own depth as the lanes' and the
   alignment's final adders are; placement then meets setup at SS with 43.3 ps to spare
   (``place-17``, run record CORDIC steps' adders kept whole).
+- Event toggles reset by the core reset. The four-state reset simulation of the final netlist
+  failed on every route up to ``route-17``: with IRQ_ENABLE written, ``reg_irq`` stayed unknown in
+  all 64 samples and EVENTS read 000000XX, because the register port's event toggles had no reset.
+  The core reset now clears them, and the register side ignores a toggle change in every cycle in
+  which it sees CORE_RESET, so that a core reset raises no event (Triglav-BFD interface, section Core
+  reset; the bench checks EVENTS after a core reset alone with the REPORT_DONE toggle set, and
+  fails without the mask). On the synthesized netlist of the changed RTL the four-state
+  simulation passes, with EVENTS reading 00000000 and ``reg_irq`` known in all 64 samples; no
+  route has yet been made from it.
 
 Macro row
 ~~~~~~~~~

@@ -73,7 +73,10 @@ module register_port (
   end
 
   // Turn each event pulse into a toggle
-  // The toggles have no reset, because clearing one would show as an event on the other side.
+  // The core reset clears the toggles, so that they are known after reset. A toggle that falls
+  // in the reset changes one core_clk cycle after the core reset rises, and crosses through a
+  // synchronizer like the one of the core reset, so the register side sees CORE_RESET in the
+  // same reg_clk cycle or earlier and ignores the change (see "Detect event toggles").
   logic [4:0] core_event;
   logic [4:0] event_toggle_q;
 
@@ -81,7 +84,11 @@ module register_port (
                        evt_report_done};
 
   always_ff @(posedge core_clk) begin
-    event_toggle_q <= event_toggle_q ^ core_event;
+    if (core_reset) begin
+      event_toggle_q <= '0;
+    end else begin
+      event_toggle_q <= event_toggle_q ^ core_event;
+    end
   end
 
   // Receive START and BIST_START
@@ -163,7 +170,9 @@ module register_port (
     event_toggle_seen_q <= event_toggle;
   end
 
-  assign core_event_seen = event_toggle ^ event_toggle_seen_q;
+  // A change seen while the core is in reset is the core reset clearing a toggle, not an event:
+  // the core raises no event in reset, and the register port keeps its events.
+  assign core_event_seen = (event_toggle ^ event_toggle_seen_q) & {5{~core_in_reset}};
 
   // Acknowledge each request in the cycle after it is seen
   logic access;

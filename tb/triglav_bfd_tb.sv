@@ -1728,12 +1728,16 @@ module triglav_bfd_tb;
       wait_core_cycles(1);
     if (!mtx_valid)
       fail("beat 1 of a half-sent pair not offered within 5,000 cycles");
+    // The report before this one raised REPORT_DONE once since the last core reset, so the
+    // core's REPORT_DONE toggle is set here; the core reset must not show as an event.
+    reg_write_word(EVENTS, EVENTS_MASK);
     wait_core_cycles(random_range(0, 20));
     #(random_offset(core_period));
     core_reset_pulse(random_length());
     access_after_reset(STATUS, 32'h0, INGEST_ARMED, "STATUS after core reset during output");
     drop_expected();
     wait_core_cycles(20);
+    check_reg(EVENTS, 32'h0, "EVENTS after a core reset alone, which keeps the events and raises none");
     set_ready(READY_HIGH);
     wait_core_cycles(300);
     restart_after_core_reset(report);
