@@ -18,12 +18,16 @@ The dense M7 columns over the macros' pin channels carry their read and write da
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
-RTL freeze). Three changes came after freeze, each with the report that called for it (see the
+RTL freeze). Four changes came after freeze, each with the report or test that called for it (see the
 plan, section Changes after freeze): commit 4c0c13a gives each matrix-store macro its own copy of
 the store write enable (setup at global route and sign-off); commit dc41b24 keeps the enable's
 own register, which synthesis had merged with those copies so that sign-off's RTL match failed
 on `route-15`; commit e21099f builds each CORDIC step's adders as `carry_add` modules, since
-synthesized again they came out as ripple chains that missed setup by 181.6 ps at placement.
+synthesized again they came out as ripple chains that missed setup by 181.6 ps at placement;
+commit 19bd56c gives the register port's event toggles the core reset, since the four-state
+reset simulation of every final netlist so far left `reg_irq` unknown. No route has yet been
+made from the last of these: on the synthesized netlist of that RTL the four-state simulation
+passes.
 
 The newest database is `route-17`: the flow of commit e21099f (with the slew and capacitance
 margins of commit 9460d10) run by `make flow-final` from synthesis to GDS, with no hand edit
