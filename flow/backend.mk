@@ -10,6 +10,15 @@ export PRE_CTS_TCL            = $(TRIGLAV_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(TRIGLAV_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Sink clusters of at most 15 registers within 25 um. With the tree builder's
+# own choice (30 and 50 um on the register tree of phase 3) route-18's tree had
+# 352 clock pins over 60 ps of slew at SS at global route, the worst register
+# pin at 227.6 ps; with these settings (run ctsA, same placement) 270 and
+# 162.3 ps, 4,642 clock buffers for 5,601, port registers within 28.2 ps of
+# the mean for 43.3, and hold at -40.7 ps after the stage's repair for -56.4
+# (run record Clock slew at global route).
+export CTS_CLUSTER_SIZE       = 15
+export CTS_CLUSTER_DIAMETER   = 25
 
 # Hold margin
 # config.mk's 10 ps stands for every stage. On route-17 the flow's own timing

@@ -1,10 +1,12 @@
 # Timing repair on the built tree
 
-# Balance the five trees against each other in each mode, bring the late
-# port registers to the core clock's mean arrival, then read the
+# Move leaf clock drivers next to their loads, balance the five trees against
+# each other in each mode, bring the late and early port registers to the
+# core clock's mean arrival, then read the
 # constraints again with propagated clocks: port budgets then count from the
 # tree's mean arrival at each corner.
 set ::clock_tree_built 1
+source $::env(TRIGLAV_FLOW)/clock_leaf_place.tcl
 set report_stage cts_built
 source $::env(TRIGLAV_FLOW)/tree_report.tcl
 source $::env(TRIGLAV_FLOW)/tree_balance.tcl

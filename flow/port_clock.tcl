@@ -9,6 +9,10 @@
 # at the net whose arrival plus the leaf buffer's delay lies nearest the mean.
 # It walks up through non-inverting buffers only, never across a clock gate,
 # multiplexer or inverter, so each register keeps its clock and its gating.
+# An early port register gets one buffer between it and its own leaf net: on
+# route-17, 14 port registers at SS came up to 53.7 ps before the mean
+# (u_interpolator/mtx_snr[10]), over the 52.1 ps that sign-off allows, where
+# this step had measured its worst offset, an early one, at 43.3 ps.
 #
 # Sourced after the tree is built and before the SDC is read with propagated
 # clocks (::clock_tree_built set, parasitics estimated). It reads sign-off's
@@ -16,6 +20,7 @@
 
 namespace eval ::triglav_port_clock {
   variable tolerance 20.0
+  variable early_master BUFx4_ASAP7_75t_L
   variable clock core_clk
   variable inputs  {rpt_data* rpt_valid rpt_last mtx_ready}
   variable outputs {rpt_ready mtx_data* mtx_index* mtx_beat* mtx_snr* mtx_last mtx_valid}
@@ -71,6 +76,7 @@ if { [info commands ::clock_arrival::measure] eq "" } {
 
 proc ::triglav_port_clock::run {} {
   variable tolerance
+  variable early_master
   variable clock
   set block [ord::get_db_block]
 
@@ -98,6 +104,7 @@ proc ::triglav_port_clock::run {} {
   set registers [registers]
   set groups [dict create]
   set late 0
+  set early 0
   set worst 0.0
   dict for {inst_name cell} $registers {
     if { ![dict exists $latency $inst_name] } {
@@ -105,6 +112,24 @@ proc ::triglav_port_clock::run {} {
     }
     set offset [expr { [dict get $latency $inst_name] - $mean }]
     set worst [expr { max($worst, abs($offset)) }]
+    if { $offset < -$tolerance } {
+      # Early: one more buffer between the register and its own leaf net
+      set inst [sta::sta_to_db_inst $cell]
+      set iterm [$inst findITerm CLK]
+      if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL" } {
+        puts "port clock: $inst_name has no driven CLK pin, and stays"
+        continue
+      }
+      set leaf [[[$iterm getNet] getFirstOutput] getInst]
+      if { ![regexp {^(BUF|HB)} [[$leaf getMaster] getName]] } {
+        puts [format "port clock: %s is %.1f ps early and fed by %s, not a buffer, and stays" \
+          $inst_name [expr { -$offset }] [$leaf getName]]
+        continue
+      }
+      incr early
+      dict lappend groups [list [$iterm getNet] $early_master] $inst
+      continue
+    }
     if { $offset <= $tolerance } {
       continue
     }
@@ -157,11 +182,12 @@ proc ::triglav_port_clock::run {} {
     }
     dict lappend groups [list $best_net [[$leaf getMaster] getName]] $inst
   }
-  puts [format "port clock: %d port registers, %d late by more than %.0f ps, worst offset %.1f ps" \
-    [dict size $registers] $late $tolerance $worst]
+  puts [format "port clock: %d port registers, %d late and %d early by more than %.0f ps, worst offset %.1f ps" \
+    [dict size $registers] $late $early $tolerance $worst]
 
   # One new buffer for each group, at the group's centre
   set count 0
+  set index 0
   set moved 0
   dict for {key insts} $groups {
     lassign $key source master_name
@@ -175,8 +201,12 @@ proc ::triglav_port_clock::run {} {
     }
     set x [expr { $x / [llength $insts] }]
     set y [expr { $y / [llength $insts] }]
-    set buffer [odb::dbInst_create $block $master triglav_port_clkbuf_$count]
-    set out [odb::dbNet_create $block triglav_port_clk_$count]
+    while { [$block findInst triglav_port_clkbuf_$index] ne "NULL" || [$block findNet triglav_port_clk_$index] ne "NULL" } {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master triglav_port_clkbuf_$index]
+    set out [odb::dbNet_create $block triglav_port_clk_$index]
+    incr index
     $out setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
