@@ -29,18 +29,30 @@ reset simulation of every final netlist so far left `reg_irq` unknown. No route 
 made from the last of these: on the synthesized netlist of that RTL the four-state simulation
 passes.
 
-The newest database is `route-17`: the flow of commit e21099f (with the slew and capacitance
-margins of commit 9460d10) run by `make flow-final` from synthesis to GDS, with no hand edit
-(run record Route of the frozen RTL's fixes). Placement met setup at SS (+43.3 ps, 141,745 cells),
-the tree stage left setup met and hold at -29.9 ps on report-stream input registers, global
-routing ended with no overflow, and the router ended with no violation after eight iterations
-(2 hours 57 minutes, twelve threads, 40.2 GB at its peak). The flow has changed since, and
-the changes have not yet run through a full route: scan stitching buffers the `scan_out` ports
-(commit c33dd4e), and the global-route stage repairs slew, setup and hold before the detailed
-route at the flow's 10 ps hold margin (commit 22435e1). `route-17`'s sign-off calls for 21 ps of
-margin at global route, which one stage's repair cannot carry, since most endpoints sit between
-10 and 25 ps of hold slack there (run record Repair at global route, and the scan_out buffers at
-placement). `make signoff` at the current commit therefore reruns the flow from placement.
+The newest complete database is `route-17`: the flow of commit e21099f (with the slew and
+capacitance margins of commit 9460d10) run by `make flow-final` from synthesis to GDS, with no
+hand edit (run record Route of the frozen RTL's fixes). Placement met setup at SS (+43.3 ps,
+141,745 cells), the tree stage left setup met and hold at -29.9 ps on report-stream input
+registers, global routing ended with no overflow, and the router ended with no violation after
+eight iterations (2 hours 57 minutes, twelve threads, 40.2 GB at its peak).
+
+`route-18`, the flow of commit b4e34a0 (scan stitching that buffers the `scan_out` ports, and
+repair of slew, setup and hold at global route with the 10 ps hold margin), was still in detailed routing when this was written. Its
+placement met setup at SS (+42.2 ps), the tree stage ended with setup +0.3 ps and hold stopped
+at -56.4 ps, and the global-route stage's repair ended with setup +3.5 ps and hold +10.0 ps on
+its own view (1,025 hold buffers, no overflow, no antenna violation). That hold repair stalled
+for about 1,280 iterations at -30.6 ps on an alignment register whose leaf clock driver stands
+beyond two macros from it (run record Clock slew at global route).
+
+The flow has changed again since `route-18` began, and no route of the changes has been made:
+the RTL change of commit 19bd56c, and in the tree stage (commit ee766ec) sink clusters of 15
+within 25 um, leaf clock drivers moved next to their loads, the macros' clock gates sized to
+`ICGx4`, and early port registers buffered. On `route-18`'s stage databases these took the clock
+pins over 60 ps of slew at SS at global route from 352 to 270 (clusters) and 293 (driver moves),
+and the worst port register offset from the mean from 43.3 to 21.9 ps (run record Clock slew at
+global route). `route-17`'s sign-off calls for 21 ps of hold margin at global route, which one
+stage's repair cannot carry (run record Repair at global route, and the scan_out buffers at
+placement). `make signoff` at the current commit reruns the flow from synthesis.
 
 The last whole sign-off is that of `route-17`, run by `make signoff SIGNOFF_RECORD=1` at commit
 f256d65: both power variants side by side, six jobs each, 88 minutes, each to its final verdict,
