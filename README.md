@@ -37,7 +37,10 @@ registers, global routing ended with no overflow, and the router ended with no v
 eight iterations (2 hours 57 minutes, twelve threads, 40.2 GB at its peak).
 
 `route-18`, the flow of commit b4e34a0 (scan stitching that buffers the `scan_out` ports, and
-repair of slew, setup and hold at global route with the 10 ps hold margin), was still in detailed routing when this was written. Its
+repair of slew, setup and hold at global route with the 10 ps hold margin), was stopped in the
+detailed router's second iteration (its first took 53 minutes and left 30,953 violations, as on
+`route-17`), so that the machine could take the flow of the current commit, which supersedes it,
+to global route; it will not be completed. Its
 placement met setup at SS (+42.2 ps), the tree stage ended with setup +0.3 ps and hold stopped
 at -56.4 ps, and the global-route stage's repair ended with setup +3.5 ps and hold +10.0 ps on
 its own view (1,025 hold buffers, no overflow, no antenna violation). That hold repair stalled
