@@ -138,5 +138,34 @@ which the cluster settings do not reach. The stage ends with setup +5.1 ps and h
 before it ended, to leave memory to the detailed route of ``route-18`` beside it, so no clock
 slew of the combined changes has been read.
 
+route-19: the flow of the current commit
+----------------------------------------
+
+``make flow-grt`` from synthesis at commit 7b308b3: the RTL of commit 19bd56c and the tree stage
+of commit ee766ec, eight threads, in the flow's own folder. Placement met setup at SS
+(+31.4 ps, 142,076 cells, 50.7%), and sign-off's early checks and the floorplan and scan check
+pass on it. The tree stage's own lines:
+
+.. code-block:: text
+
+   triglav: moved 47 leaf clock drivers that lay over 10.0 um from their loads' centre (mean 19.631911605652032 um)
+   triglav: 10 macro clock gates resized from ICGx1 to ICGx4
+   tree balance: widest spread of tree means 17.4 ps
+   port clock: 478 port registers, 0 late and 36 early by more than 20 ps, worst offset 29.2 ps
+   port clock: 5 buffers added, 36 registers moved
+       final |       0 |     704 |            0 |    +2.3% | -39.956 | -5875.091 | u_report_ingest/fill_wr_data[80]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0940] Placement summary in .../triglav_cts_repair.rpt: WNS 0.1 ps, utilization 53.3%.
+
+The global-route stage then routed with no overflow (1,405,038 um), repaired 168 slew
+violations (286 buffers) and setup on 69 endpoints (+1.5 ps), and began hold repair on 1,996
+endpoints at -38.8 ps (-8.99 ns). From iteration 270 it stayed at -25.0 ps on
+``u_interpolator/snr_1_q[101]``; by iteration 1,460 the total was -0.05 ns and no longer
+falling, and the run was stopped there, about 35 minutes into the repair, to land this record.
+``route-18``'s repair had stalled the same way, for about 1,280 iterations, on one endpoint, and
+then finished. Why the repair makes no progress on such an endpoint has not been traced. The
+stages up to the tree are kept, so the next ``make flow-final`` begins at global route. No clock
+slew has been read on ``route-19``.
+
 Not run: a detailed route or sign-off of any of these changes. The register tree of phase 3 and
 sign-off's clock slew at TT are still open.

@@ -47,7 +47,7 @@ its own view (1,025 hold buffers, no overflow, no antenna violation). That hold 
 for about 1,280 iterations at -30.6 ps on an alignment register whose leaf clock driver stands
 beyond two macros from it (run record Clock slew at global route).
 
-The flow has changed again since `route-18` began, and no route of the changes has been made:
+The flow has changed again since `route-18` began, and no detailed route of the changes exists:
 the RTL change of commit 19bd56c, and in the tree stage (commit ee766ec) sink clusters of 15
 within 25 um, leaf clock drivers moved next to their loads, the macros' clock gates sized to
 `ICGx4`, and early port registers buffered. On `route-18`'s stage databases these took the clock
@@ -55,7 +55,15 @@ pins over 60 ps of slew at SS at global route from 352 to 270 (clusters) and 293
 and the worst port register offset from the mean from 43.3 to 21.9 ps (run record Clock slew at
 global route). `route-17`'s sign-off calls for 21 ps of hold margin at global route, which one
 stage's repair cannot carry (run record Repair at global route, and the scan_out buffers at
-placement). `make signoff` at the current commit reruns the flow from synthesis.
+placement). `route-19` is the flow of the current commit, run by `make flow-grt` from synthesis:
+placement met setup at SS (+31.4 ps, 142,076 cells, 50.7%), sign-off's early checks and the
+floorplan and scan check pass on it, and the tree stage moved 47 leaf clock drivers, sized the ten
+macro clock gates and brought the port registers within 29.2 ps of the mean, ending with setup
++0.1 ps and hold stopped at -40.0 ps (run record Clock slew at global route). Its global-route stage routed with no overflow and
+repaired slew and setup (+1.5 ps), and its hold repair went from -38.8 to -25.0 ps and then
+stalled on one endpoint, as `route-18`'s had; it was stopped there, so `make signoff` at the
+current commit reruns the flow from global route when the stages before it are kept, and from
+synthesis otherwise.
 
 The last whole sign-off is that of `route-17`, run by `make signoff SIGNOFF_RECORD=1` at commit
 f256d65: both power variants side by side, six jobs each, 88 minutes, each to its final verdict,
