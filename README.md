@@ -115,7 +115,8 @@ views, are in `runs/timing/route-17.rst`; those of `route-15` in `runs/timing/ro
 | Detailed route | clean | the router ends with no violation after eight iterations (2 h 57 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-17`, e21099f; `route-12`, 825dcff |
 | Static IR drop | 2.4% func, 3% shift | func 0.93% on VDD and 1.30% on VSS; shift 0.57% and 0.55% (static, at the 192 points of the power sources) | `route-17` whole sign-off, e21099f |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `route-17` whole sign-off, e21099f |
-| Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | open: 14 of 472 `core_clk` port registers at SS up to 53.7 ps from the mean (limit 52.1); 90 clock pins over 60 ps at TT, worst 144.6 ps, on leaf nets routed on M2 and M3 | `route-17` whole sign-off, e21099f |
+| Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | open: 14 of 472 `core_clk` port registers at SS up to 53.7 ps from the mean (limit 52.1); 90 clock pins over 60 ps at TT, worst 144.6 ps, on leaf nets routed on M2 and M3; the tree-stage changes of ee766ec brought pins over 60 ps at SS at global route from 352 to 270 and 293 (trials, stage parasitics) and the worst port offset at the tree stage to 21.9 ps (29.2 ps on `route-19`), not yet routed or signed off | `route-17` whole sign-off, e21099f; trials `ctsA`, `leafg`, `port`, ee766ec; `route-19`, 7b308b3 |
+| No control output unknown after reset (four-state simulation) | all 21 known | open: `reg_irq` unknown in 64 of 64 samples with IRQ_ENABLE written on the final netlist; with the RTL of 19bd56c all 21 known on its synthesized netlist, no final netlist yet | `route-17` own checks, e21099f; synthesized netlist, 19bd56c |
 | Signal slew and port buffers | within the library limits; a buffer at every port | open: 229 pins over the 0.32 ns slew limit at SS (worst 0.47 ns); the 16 `scan_out` ports unbuffered (stitching buffers them from commit c33dd4e, not yet routed) | `route-17` whole sign-off, e21099f |
 
 ## Using the repository
