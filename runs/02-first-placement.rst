@@ -50,7 +50,7 @@ carry-save form (Baugh-Wooley rows and 3:2 compressors), so each multiply stage 
 carry-save pair and only one carry-propagate add remains before the rounding. The lane fetches
 the working column of its next turn a cycle ahead. The interpolator computes its gate enables
 from registers. Every output bit is unchanged, and the bench still reads 18 cycles per group.
-``runs/03-retimed-placement.rst`` has the result.
+The run record Retimed RTL through placement has the result.
 
 .. list-table::
    :header-rows: 1

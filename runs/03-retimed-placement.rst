@@ -5,7 +5,7 @@ Run ``place-03``: ``.ci/run`` on a clean clone of commit 11351ad, with an empty 
 = 8, through detailed placement. The whole CI run took 40 minutes and passed.
 
 The RTL of this commit has the longer CORDIC and the carry-save products of
-``02-first-placement.rst`` and the interpolator's clock-gate enables from registers. With it the synthesized cell count fell from
+the run record First placements and the interpolator's clock-gate enables from registers. With it the synthesized cell count fell from
 190,339 in ``place-02`` to 165,868.
 
 .. code-block:: text

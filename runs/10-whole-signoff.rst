@@ -3,7 +3,7 @@ Whole sign-off of the trial route
 
 Run ``route-10`` (database of commit 8d96397, frozen RTL) signed off again as a whole, by
 ``make signoff FLOW_ROUTE_TRIAL=1 SIGNOFF_RECORD=1`` with the Makefile of commit b62b650: both
-power variants side by side with six cores each. The runs of ``09-first-gds.rst`` were stopped in the routing check; these ran every
+power variants side by side with six cores each. The runs of the run record First pass to GDS were stopped in the routing check; these ran every
 check and wrote ``runs/signoff.csv``.
 
 What happened
@@ -104,7 +104,7 @@ Verdicts
    FAIL  record       0 of 1 items passed, 0 s
    SIGNOFF FAIL triglav_bfd-func (not signed off): 23 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels
 
-The figures of every check but ``record`` are those of the stopped runs of ``09-first-gds.rst``,
+The figures of every check but ``record`` are those of the stopped runs of the run record First pass to GDS,
 which ran on the same database. New are:
 
 - ``routing``: sign-off's own rule check of the routed wires finds 35,608 violations (3 of 40

@@ -5,7 +5,7 @@ Runs ``place-11``, ``cts-11`` and ``grt-11`` to ``grt-11d``, commits 4c0c13a, c8
 RTL change after freeze that gives each matrix-store macro its own copy of the store write
 enable for its write-data multiplexer (see the plan, section Changes after freeze), and new
 global-route layer adjustments. Eight threads; the clock tree ran beside the sign-off runs of
-``10-whole-signoff.rst`` on four, then eight, cores.
+the run record Whole sign-off of the trial route on four, then eight, cores.
 
 Write-data select
 -----------------
@@ -96,7 +96,7 @@ channel that carries the write data ``u_matrix_store/macro_wdata`` and the read 
    bbox = (218.3100, 62.7000) - (218.8800, 63.2700) on Layer -
 
 The router's first iteration on ``route-10`` also left the most DRC markers of the deck near
-(218, 63) um (``09-first-gds.rst``). The channel, not the M2 and M3 share of the whole block,
+(218, 63) um (run record First pass to GDS). The channel, not the M2 and M3 share of the whole block,
 is what limits global routing.
 
 With the frozen RTL, the platform's 0.25 had needed 23 passes (``grt-09``); with the enable's

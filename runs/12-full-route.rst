@@ -77,7 +77,7 @@ Commit 51f8ddc widened the five pin channels from 18 to 24 um (a row of
 channel below its mouth at 30%, since the wrappers' read flops and hold buffers need about a
 tenth of a channel. Commit c470179, made before the marker map was read, padded every cell by
 one site on each side for pin access on M2 and raised the density target to 0.66. Together they
-failed detailed placement (``14-wider-channels.rst``) and are taken back, so the channel is
+failed detailed placement (run record Wider pin channels with capped logic) and are taken back, so the channel is
 not yet cleared.
 
 Not done in this run: no final database, GDS, extraction or sign-off check, and no antenna

@@ -2,7 +2,7 @@ Wider pin channels with capped logic
 ====================================
 
 Runs ``place-13`` and ``place-13b``, commit 51f8ddc and a soft cap on top of it: the floorplan
-that ``12-full-route.rst`` calls for, with the five macro pin channels widened from 18 to 24 um and
+that the run record First full detailed route calls for, with the five macro pin channels widened from 18 to 24 um and
 the logic in each channel below its mouth capped at 30% density, and every cell padded by one
 site on each side at a density target of 0.66 (commit c470179). Synthesis, floorplan and
 placement, eight threads, judged by the cells in each channel. Both stopped in detailed

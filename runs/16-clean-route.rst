@@ -2,7 +2,7 @@ First clean detailed route
 ==========================
 
 Run ``route-15``, commit f3b0bf1: the full detailed route of ``grt-15``,
-whose clock trees are balanced against each other (``15-tree-balance.rst``), with the router's
+whose clock trees are balanced against each other (run record Clock trees balanced against each other), with the router's
 limit of 64 iterations, twelve threads, then fill. The router ended with no violation after nine
 iterations in 2 hours 37 minutes, and antenna checking after it found none.
 
@@ -45,7 +45,7 @@ Diagnosis
 The route of ``route-12`` stuck in the middle matrix-store pin channel, where the tree stage's
 hold repair had put 3,367 hold buffers into cells that were already 33% of the channel's area.
 With the trees balanced the channel holds 1,823 hold buffers and 43% of its area in cells, and
-the router cleared it by its fourth iteration. The wider channels of ``14-wider-channels.rst``
+the router cleared it by its fourth iteration. The wider channels of the run record Wider pin channels with capped logic
 were not needed.
 
 Net names of the tree-delay buffers
