@@ -3,8 +3,11 @@
 FLOW_CONFIG  ?= flow/config.mk
 FLOW_WORK    ?= build/flow
 FLOW_THREADS ?= 8
-# Detailed routing runs alone on the machine: its own pinned thread count
-FLOW_ROUTE_THREADS ?= 12
+# Detailed routing runs alone on the machine: its own pinned thread count.
+# Its memory hardly depends on the count (39.4 GB at four threads in the ECO
+# stage on route-17, 40.2 GB at twelve for route-17's full route), so it
+# takes all but one of the machine's 15 cores.
+FLOW_ROUTE_THREADS ?= 14
 # A trial route stops after the router's first iteration and skips the
 # antenna repair after it, which on this block takes under an hour against
 # about an hour for each later iteration (route-09), so that a GDS and a
