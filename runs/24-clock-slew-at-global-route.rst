@@ -163,7 +163,10 @@ endpoints at -38.8 ps (-8.99 ns). From iteration 270 it stayed at -25.0 ps on
 ``u_interpolator/snr_1_q[101]``; by iteration 1,460 the total was -0.05 ns and no longer
 falling, and the run was stopped there, about 35 minutes into the repair, to land this record.
 ``route-18``'s repair had stalled the same way, for about 1,280 iterations, on one endpoint, and
-then finished. Why the repair makes no progress on such an endpoint has not been traced. The
+then finished. (Correction, from the run record Route of the current commit: route-19 to GDS: the
+repair had not stalled. Its counter counts endpoints, not passes, and the total negative slack
+fell from -3.88 ns at iteration 270 to -0.05 ns at 1,150 while the worst endpoint waited for the
+next pass; the run was stopped about 15 minutes before its first pass would have ended.) The
 stages up to the tree are kept, so the next ``make flow-final`` begins at global route. No clock
 slew has been read on ``route-19``.
 
