@@ -10,7 +10,7 @@ clocks.
 
 ![Routed layout](runs/images/route.png)
 
-The picture shows run `route-17` (commit e21099f), the GDS after its clean detailed route, drawn by
+The picture shows run `route-19` (commit 7b308b3), the GDS after its clean detailed route, drawn by
 `flow/gds_image.py`: the routing layers M2 to M7 (M7 in red on top), the power stripes of M8
 and M9 as outlines, and the ten SRAM macros along the south edge, whose model has no layout.
 The dense M7 columns over the macros' pin channels carry their read and write data north. The placement picture of run `cts-08` is `runs/images/cts.png`.
@@ -25,45 +25,33 @@ own register, which synthesis had merged with those copies so that sign-off's RT
 on `route-15`; commit e21099f builds each CORDIC step's adders as `carry_add` modules, since
 synthesized again they came out as ripple chains that missed setup by 181.6 ps at placement;
 commit 19bd56c gives the register port's event toggles the core reset, since the four-state
-reset simulation of every final netlist so far left `reg_irq` unknown. No route has yet been
-made from the last of these: on the synthesized netlist of that RTL the four-state simulation
-passes.
+reset simulation of every final netlist up to `route-17` left `reg_irq` unknown. `route-19` is
+made from all four, and the four-state simulation passes on its final netlist.
 
-The newest complete database is `route-17`: the flow of commit e21099f (with the slew and
-capacitance margins of commit 9460d10) run by `make flow-final` from synthesis to GDS, with no
-hand edit (run record Route of the frozen RTL's fixes). Placement met setup at SS (+43.3 ps,
-141,745 cells), the tree stage left setup met and hold at -29.9 ps on report-stream input
-registers, global routing ended with no overflow, and the router ended with no violation after
-eight iterations (2 hours 57 minutes, twelve threads, 40.2 GB at its peak).
+The newest complete database is `route-19`: the flow of commit 7b308b3 (the RTL of commit 19bd56c
+and the tree stage of commit ee766ec) run by `make flow-final` from synthesis to GDS with no hand
+edit, detailed routing at 14 threads (run records Clock slew at global route, and Route of the
+current commit: route-19 to GDS). Placement met setup at SS (+31.4 ps, 142,076 cells), the tree
+stage ended with setup +0.1 ps and hold at -40.0 ps, and the global-route stage routed with no
+overflow and left setup at +1.5 ps and every endpoint at the 10 ps hold margin on its own view
+(2,813 hold buffers by an own count of the databases). The router ended with no violation after
+eight iterations (2 hours 41 minutes, 14 threads, 42.8 GB at its peak). The own checks pass on
+it: the layout check (53.6% utilization, hold buffers 4.39% of the cell area), the scan
+description (unchanged), the scan shift simulation, and the four-state reset simulation, which
+failed on every earlier final netlist. Sign-off's slack, clocks and electrical checks ran on it
+for both variants (`signoff run ... --only slack,clocks,electrical`); the whole sign-off has not
+been run on it. Against `route-17`: setup -5.6 ps at SS on one endpoint (the memory BIST's
+polarity tag) against -50.7 ps on 46; hold met in func and bist, -25.3 ps at FF in capture on
+582 endpoints against -44.0 ps on 334, and -9.5 ps at FF in shift on one endpoint against -9.2 ps
+on 15; 3 pins over the slew limit at SS (worst 0.3222 ns against 0.32) against 229; the
+`scan_out` ports are buffered, but `scan_in[3]` now meets its flop with no buffer.
+The clocks check now passes port skew, and 17 clock pins exceed the 60 ps slew at TT (worst
+140.5 ps at `u_interpolator/snr_1_q[101]`) against 90 (worst 144.6 ps).
 
-`route-18`, the flow of commit b4e34a0 (scan stitching that buffers the `scan_out` ports, and
-repair of slew, setup and hold at global route with the 10 ps hold margin), was stopped in the
-detailed router's second iteration (its first took 53 minutes and left 30,953 violations, as on
-`route-17`), so that the machine could take the flow of the current commit, which supersedes it,
-to global route; it will not be completed. Its
-placement met setup at SS (+42.2 ps), the tree stage ended with setup +0.3 ps and hold stopped
-at -56.4 ps, and the global-route stage's repair ended with setup +3.5 ps and hold +10.0 ps on
-its own view (1,025 hold buffers, no overflow, no antenna violation). That hold repair stalled
-for about 1,280 iterations at -30.6 ps on an alignment register whose leaf clock driver stands
-beyond two macros from it (run record Clock slew at global route).
-
-The flow has changed again since `route-18` began, and no detailed route of the changes exists:
-the RTL change of commit 19bd56c, and in the tree stage (commit ee766ec) sink clusters of 15
-within 25 um, leaf clock drivers moved next to their loads, the macros' clock gates sized to
-`ICGx4`, and early port registers buffered. On `route-18`'s stage databases these took the clock
-pins over 60 ps of slew at SS at global route from 352 to 270 (clusters) and 293 (driver moves),
-and the worst port register offset from the mean from 43.3 to 21.9 ps (run record Clock slew at
-global route). `route-17`'s sign-off calls for 21 ps of hold margin at global route, which one
-stage's repair cannot carry (run record Repair at global route, and the scan_out buffers at
-placement). `route-19` is the flow of the current commit, run by `make flow-grt` from synthesis:
-placement met setup at SS (+31.4 ps, 142,076 cells, 50.7%), sign-off's early checks and the
-floorplan and scan check pass on it, and the tree stage moved 47 leaf clock drivers, sized the ten
-macro clock gates and brought the port registers within 29.2 ps of the mean, ending with setup
-+0.1 ps and hold stopped at -40.0 ps (run record Clock slew at global route). Its global-route stage routed with no overflow and
-repaired slew and setup (+1.5 ps), and its hold repair went from -38.8 to -25.0 ps and then
-stalled on one endpoint, as `route-18`'s had; it was stopped there, so `make signoff` at the
-current commit reruns the flow from global route when the stages before it are kept, and from
-synthesis otherwise.
+`route-18`, the flow of commit b4e34a0, was stopped in detailed routing and is superseded. Its
+global-route hold repair, and that of the first start of `route-19`, were read as stalled on one
+endpoint; they were not: the repair's counter counts endpoints, not passes, and the other
+endpoints were being repaired (run record Route of the current commit: route-19 to GDS).
 
 The last whole sign-off is that of `route-17`, run by `make signoff SIGNOFF_RECORD=1` at commit
 f256d65: both power variants side by side, six jobs each, 88 minutes, each to its final verdict,
@@ -78,11 +66,11 @@ bist on 46 endpoints, the memory BIST's polarity tag into its mismatch registers
 func and bist, -44.0 ps at FF in capture on 334 endpoints and -9.2 ps at FF in shift on 15),
 electrical (229 pins over the slew limit at SS, worst 0.47 ns; the 16 `scan_out` ports have no
 buffer), clocks (14 port registers 53.7 ps at worst from the mean arrival at SS, against 52.1;
-90 clock pins over the 60 ps clock slew at TT, worst 144.6 ps). Each has its row in
-`signoff/pending` with its figures and cause. Of the own checks, the layout check, the scan
+90 clock pins over the 60 ps clock slew at TT, worst 144.6 ps). Their rows in
+`signoff/pending` now carry the figures of `route-19`. Of the own checks, the layout check, the scan
 description and the scan shift simulation (all 16 chains flushed through the final netlist with
-the four scan clocks staggered) pass; the four-state reset simulation leaves `reg_irq` unknown
-with the interrupt enable written (listed).
+the four scan clocks staggered) pass; the four-state reset simulation left `reg_irq` unknown
+with the interrupt enable written (it passes on `route-19`).
 
 The timing ECO stage (`make flow-eco`) has not yet given a routed database. On `route-17` it
 buffered the 16 `scan_out` ports and repaired slew, capacitance, setup (by sizing) and hold on
@@ -90,34 +78,35 @@ its own view (setup from -50.9 to +0.8 ps, hold from -44.9 to +10.0 ps, 2,794 ce
 global routing of the touched nets took seconds, but the detailed router worked through the whole
 die at the pace and memory of a full route (39.4 GB) and stopped 41 minutes into its first
 iteration on a pin without an access point (run record Timing ECO on route-17). It is not part
-of `make signoff`; repair before detailed routing is the next step.
+of `make signoff`; repair at global route, in the flow since `route-18`, took its place on `route-19`.
 
-The worst paths of each mode at SS and FF on `route-17`, from the `shift` variant's timing
-views, are in `runs/timing/route-17.rst`; those of `route-15` in `runs/timing/route-15.rst`.
+The worst paths of each mode at SS and FF on `route-19`, from the `shift` variant's timing
+views, are in `runs/timing/route-19.rst`; those of `route-17` in `runs/timing/route-17.rst`, and
+those of `route-15` in `runs/timing/route-15.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -50.7 ps on 46 endpoints in func and bist (the memory BIST's polarity tag into its mismatch registers); -182.8 ps on 86 endpoints on `route-15` | `route-17` whole sign-off (both variants), e21099f; `route-15` sign-off (shift variant), f3b0bf1 |
-| Hold at SS and FF, every mode | no violation | func and bist met (+0.2 ps at FF); capture -44.0 ps at FF (334 endpoints), -25.5 ps at TT (58), -11.4 ps at SS (23); shift -9.2 ps at FF (15), -11.4 ps at SS (4), scan-input and interpolator paths; on `route-15` func -32.7 ps and shift and capture -104.7 ps at FF | `route-17` whole sign-off (both variants), e21099f; `route-15` sign-off (shift variant), f3b0bf1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -5.6 ps on one endpoint in func and bist (the memory BIST's polarity tag into its mismatch registers); -50.7 ps on 46 endpoints on `route-17` | `route-19` sign-off slack check (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
+| Hold at SS and FF, every mode | no violation | func and bist met; capture -25.3 ps at FF (582 endpoints), -6.1 ps at TT (64), -20.0 ps at SS (488); shift -9.5 ps at FF, -1.5 ps at TT and -1.3 ps at SS, one endpoint each; on `route-17` capture -44.0 ps at FF (334) and shift -9.2 ps at FF (15) | `route-19` sign-off slack check (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 135,061 (143,821 cell instances in the synthesized netlist, 8,760 of them buffers and ties, own count of `1_2_yosys.v`); 145,795 in all at freeze | `place-17`, e21099f; `place-06`, 6c091e2 |
-| Placed instances | about 50,000 (estimate), ceiling 100,000 | 141,745 placed; 157,691 standard cells in the final database, taps and fillers aside | `place-17`, e21099f; `route-17`, e21099f, own layout check |
-| Utilization | 53% | 50.7% placed, 53.2% in the final database | `place-17`, e21099f; `route-17`, e21099f, own layout check |
-| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-17`, e21099f, own layout check |
-| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-17`, e21099f, own layout check |
-| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-17`, e21099f, own layout check |
-| SLVT share | at most 25% of instances | 4.4% | `route-17`, e21099f, own layout check |
-| Hold buffers | under 8% of cell area | 3.06% (10,075 buffers, 734.6 um2) in the final database; 3.85% (12,886) in `route-15`, 7.24% (25,082) in `route-11` before the trees were balanced | `route-17`, e21099f, own layout check; `route-15`, f3b0bf1; `route-11`, 281cb18 |
+| Placed instances | about 50,000 (estimate), ceiling 100,000 | 142,076 placed; 161,967 standard cells in the final database, taps and fillers aside | `route-19`, 7b308b3, placement and own layout check |
+| Utilization | 53% | 50.7% placed, 53.6% in the final database | `route-19`, 7b308b3, placement and own layout check |
+| Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-19`, 7b308b3, own layout check |
+| Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-19`, 7b308b3, own layout check |
+| Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-19`, 7b308b3, own layout check |
+| SLVT share | at most 25% of instances | 4.5% | `route-19`, 7b308b3, own layout check |
+| Hold buffers | under 8% of cell area | 4.39% (14,614 buffers, 1,065.4 um2) in the final database; 3.06% (10,075) in `route-17`, 7.24% (25,082) in `route-11` before the trees were balanced | `route-19`, 7b308b3, own layout check; `route-17`, e21099f; `route-11`, 281cb18 |
 | Phase tree insertion at SS | balanced | functional mode: means of 609.4, 615.3, 609.6 and 618.0 ps; test mode, with the register tree: 558.2 to 598.9 ps; 72 to 109 ps spread within a phase tree in functional mode (placement parasitics) | `cts-17`, e21099f, tree report |
 | Coverage | 90% of lines and branches | 99.9% of lines (1,724 of 1,726) and 99.9% of branches (740 of 741), no exclusion | sign-off function checks (`make ci-function`), e21099f |
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (`make ci-function`), e21099f |
-| Global-route overflow | none | 0, 20.5% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `grt-17`, e21099f; `grt-11c`, c8213bd |
-| Detailed route | clean | the router ends with no violation after eight iterations (2 h 57 min, twelve threads); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-17`, e21099f; `route-12`, 825dcff |
+| Global-route overflow | none | 0, 20.3% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `route-19`, 7b308b3; `grt-11c`, c8213bd |
+| Detailed route | clean | the router ends with no violation after eight iterations (2 h 41 min, 14 threads; 2 h 57 min at twelve on `route-17`); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-19`, 7b308b3; `route-17`, e21099f; `route-12`, 825dcff |
 | Static IR drop | 2.4% func, 3% shift | func 0.93% on VDD and 1.30% on VSS; shift 0.57% and 0.55% (static, at the 192 points of the power sources) | `route-17` whole sign-off, e21099f |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `route-17` whole sign-off, e21099f |
-| Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | open: 14 of 472 `core_clk` port registers at SS up to 53.7 ps from the mean (limit 52.1); 90 clock pins over 60 ps at TT, worst 144.6 ps, on leaf nets routed on M2 and M3; the tree-stage changes of ee766ec brought pins over 60 ps at SS at global route from 352 to 270 and 293 (trials, stage parasitics) and the worst port offset at the tree stage to 21.9 ps (29.2 ps on `route-19`), not yet routed or signed off | `route-17` whole sign-off, e21099f; trials `ctsA`, `leafg`, `port`, ee766ec; `route-19`, 7b308b3 |
-| No control output unknown after reset (four-state simulation) | all 21 known | open: `reg_irq` unknown in 64 of 64 samples with IRQ_ENABLE written on the final netlist; with the RTL of 19bd56c all 21 known on its synthesized netlist, no final netlist yet | `route-17` own checks, e21099f; synthesized netlist, 19bd56c |
-| Signal slew and port buffers | within the library limits; a buffer at every port | open: 229 pins over the 0.32 ns slew limit at SS (worst 0.47 ns); the 16 `scan_out` ports unbuffered (stitching buffers them from commit c33dd4e, not yet routed) | `route-17` whole sign-off, e21099f |
+| Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | port skew met; clock slew open: 17 clock pins over 60 ps at TT, worst 140.5 ps at `u_interpolator/snr_1_q[101]`, in every mode; on `route-17` 90 pins over (worst 144.6 ps) and 14 port registers up to 53.7 ps from the mean (limit 52.1) | `route-19` sign-off clocks check (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
+| No control output unknown after reset (four-state simulation) | all 21 known | all 21 known after reset, and `reg_irq` known with IRQ_ENABLE written (EVENTS 00000000); on `route-17` `reg_irq` stayed unknown | `route-19` own checks, 7b308b3; `route-17`, e21099f |
+| Signal slew and port buffers | within the library limits; a buffer at every port | open: 3 pins over the 0.32 ns slew limit at SS (worst 0.3222 ns; 229, worst 0.47 ns, on `route-17`); the `scan_out` ports are buffered, `scan_in[3]` is not | `route-19` sign-off electrical check (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
 
 ## Using the repository
 
