@@ -182,9 +182,23 @@ The clocks check ended after 50 minutes, the same in both variants:
 The same slew miss repeats in bist, shift and capture. Port skew passes (on ``route-17`` 14 port
 registers sat up to 53.7 ps from the mean arrival at SS, against 52.1 ps), and 17 clock pins are
 over 60 ps at TT against 90 (worst 140.5 against 144.6 ps). The worst pin is the clock pin of
-``u_interpolator/snr_1_q[101]``, the register whose hold the global-route repair fixed last; its
-leaf net and route have not been read. The check names only the worst pin, so the other 16 are
-not known from this run.
+``u_interpolator/snr_1_q[101]``, the register whose hold the global-route repair fixed last.
+Its leaf net, read in ``6_final.odb``:
+
+.. code-block:: text
+
+   inst u_interpolator\/snr_1_q\[101\]$_DFF_P_ at 67.5 46.44
+   net clknet_3_4_0_u_interpolator\/g_snr\[1\].u_clock_gate\/gated_clk_phase1
+     load u_interpolator\/snr_1_q\[8\]$_DFF_P_ SDFHx1_ASAP7_75t_L 109.728 44.28
+     ... eight more loads at x 108.2 to 111.9 um, y 43.5 to 46.2 um
+     load u_interpolator\/snr_1_q\[101\]$_DFF_P_ SDFHx1_ASAP7_75t_L 67.5 46.44
+     driver clkbuf_3_4_0_u_interpolator\/g_snr\[1\].u_clock_gate\/gated_clk_phase1 BUFx8_ASAP7_75t_L 111.834 43.74
+
+Nine of the ten loads sit within 4 um of the driver; the tenth, this register, sits 42 um to the
+west, so its branch is a long signal-layer wire. The tree stage's driver moves (commit ee766ec)
+take a driver to its loads' centre and leave such an outlier where it is; a buffer of its own by
+the outlier, or a sink cluster that does not take it, is the fix to try. The check names only
+the worst pin, so the other 16 are not known from this run.
 
 Not run on this database: the whole sign-off (the other checks of both variants, among them DRC,
 LVS, routing, IR and the RTL match) and the ECO stage. ``runs/signoff.csv`` still holds the
@@ -199,4 +213,5 @@ Next steps
 - The ECO stage on this database for the remaining hold, setup and slew misses. Its detailed
   route on ``route-17`` stopped with DRT-1231 on a pin of a net that it had not touched;
   removing that net's wiring too and routing again is the known way past it, not yet tried here.
-- The leaf net of ``u_interpolator/snr_1_q[101]``'s clock pin, read in the final database.
+- In the tree stage, a leaf buffer of its own for a sink that sits far from the rest of its leaf
+  net, as ``u_interpolator/snr_1_q[101]`` does; then a count of such sinks over the whole tree.
