@@ -761,8 +761,9 @@ Changes after freeze
   which it sees CORE_RESET, so that a core reset raises no event (Triglav-BFD interface, section Core
   reset; the bench checks EVENTS after a core reset alone with the REPORT_DONE toggle set, and
   fails without the mask). On the synthesized netlist of the changed RTL the four-state
-  simulation passes, with EVENTS reading 00000000 and ``reg_irq`` known in all 64 samples; no
-  route has yet been made from it.
+  simulation passes, with EVENTS reading 00000000 and ``reg_irq`` known in all 64 samples, and
+  it passes on the final netlist of ``route-19``, the first route made from it (run record Route
+  of the current commit: route-19 to GDS).
 
 Macro row
 ~~~~~~~~~
