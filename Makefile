@@ -49,13 +49,14 @@ ci: ci-function flow-place early flow-check
 
 # Full sign-off of both power variants, side by side, on the final layout, then the own checks.
 # make signoff SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv.
+# make signoff FINAL_VARIANT=eco judges the timing ECO's layout (flow/flow.mk).
 SIGNOFF_VARIANTS = func shift
 SIGNOFF_RECORD ?=
 
-signoff: flow-final
+signoff: $(FINAL_RESULTS)/6_final.gds
 	pids=""; \
 	for power in $(SIGNOFF_VARIANTS); do \
-	  $(SIGNOFF) -j 6 $(if $(SIGNOFF_RECORD),--record) -D power=$$power --out build/signoff/triglav_bfd-$$power > build/signoff-$$power.log 2>&1 & pids="$$pids $$!"; \
+	  $(SIGNOFF) -j 6 $(if $(SIGNOFF_RECORD),--record) -D power=$$power -D flow_variant=$(FINAL_VARIANT) --out build/signoff/triglav_bfd-$$power > build/signoff-$$power.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for power in $(SIGNOFF_VARIANTS); do tail -n 40 build/signoff-$$power.log; done; \
@@ -66,7 +67,7 @@ signoff: flow-final
 # A check whose key is a row of signoff/pending is reported OPEN and does not fail the target.
 OWN_CHECKS = layout_check scan_description scan_shift_simulation four_state_reset_simulation
 
-own-checks: flow-final
+own-checks: $(FINAL_RESULTS)/6_final.gds
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own check: $$check"; \
@@ -78,22 +79,22 @@ own-checks: flow-final
 
 own-layout_check:
 	python3 scripts/check_layout.py --self-test
-	python3 scripts/check_layout.py --odb $(FLOW_RESULTS)/6_final.odb
+	python3 scripts/check_layout.py --odb $(FINAL_RESULTS)/6_final.odb
 
 own-scan_description:
 	python3 scripts/gen_scan_description.py --self-test
-	python3 scripts/gen_scan_description.py --odb $(FLOW_RESULTS)/6_final.odb --check
+	python3 scripts/gen_scan_description.py --odb $(FINAL_RESULTS)/6_final.odb --check
 
 # Chain and stagger description for the test controller, from the final database
-scan-description: $(FLOW_RESULTS)/6_final.gds
-	python3 scripts/gen_scan_description.py --odb $(FLOW_RESULTS)/6_final.odb
+scan-description: $(FINAL_RESULTS)/6_final.gds
+	python3 scripts/gen_scan_description.py --odb $(FINAL_RESULTS)/6_final.odb
 
 # Gate-level simulations of the final netlist
 own-scan_shift_simulation:
-	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --description doc/scan/scan_chains.json --jobs 4
-	python3 scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --description doc/scan/scan_chains.json --jobs 4 --self-test
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_RESULTS)/6_final.v --description doc/scan/scan_chains.json --jobs 4
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_RESULTS)/6_final.v --description doc/scan/scan_chains.json --jobs 4 --self-test
 
 own-four_state_reset_simulation:
-	python3 scripts/reset_x_sim.py --netlist $(FLOW_RESULTS)/6_final.v
-	python3 scripts/reset_x_sim.py --netlist $(FLOW_RESULTS)/6_final.v --self-test
-	python3 scripts/reset_x_sim.py --netlist $(FLOW_RESULTS)/6_final.v --enable-irq
+	python3 scripts/reset_x_sim.py --netlist $(FINAL_RESULTS)/6_final.v
+	python3 scripts/reset_x_sim.py --netlist $(FINAL_RESULTS)/6_final.v --self-test
+	python3 scripts/reset_x_sim.py --netlist $(FINAL_RESULTS)/6_final.v --enable-irq

@@ -19,6 +19,10 @@ FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/triglav_bfd/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/triglav_bfd/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/triglav_bfd/base
 FLOW_STAMPS   = $(FLOW_WORK)/stamps
+# The layout that sign-off, the own checks and the pictures read: the flow's
+# own final database (base) or the timing ECO's on it (eco)
+FINAL_VARIANT ?= base
+FINAL_RESULTS  = $(FLOW_WORK)/results/asap7/triglav_bfd/$(FINAL_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the flow's list goes on the
 # command line. DFFHQx4 has no scan twin.
@@ -118,24 +122,42 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha | $(FLOW_RESULTS)/5_route
 # Timing ECO on the routed database
 # Repair reads the final report's parasitics in both corners, and only the
 # nets that it touches are routed again. Its database is a flow variant of
-# its own, finished and streamed like the base one.
+# its own, finished and streamed like the base one. Repair, placement and the
+# touched nets' global route run in one session (eco.tcl, four threads),
+# which saves 6_0_eco_grt.odb; the detailed route runs in a second session
+# from that database (eco_route.tcl), alone on the machine like the flow's
+# own route, so that a stopped route restarts there. The repair session loads
+# the typical corner beside the flow's two, since sign-off judges clock slew
+# there.
 FLOW_ECO_RESULTS   = $(FLOW_WORK)/results/asap7/triglav_bfd/eco
 FLOW_INPUTS_eco    = $(FLOW_STAMPS)/finish.sha flow/eco.tcl
 FLOW_ECO_BUFFERS  ?= 2
-# The stage runs beside a sign-off run, at a thread count of its own
 FLOW_ECO_THREADS  ?= 4
-FLOW_ARGS_eco      = $(FLOW_ECO_BUFFERS) $(FLOW_ECO_THREADS)
+# Clock sinks slower than this at the typical corner get a buffer of their own (ps)
+FLOW_ECO_CLOCK_SLEW ?= 55
+FLOW_ARGS_eco      = $(FLOW_ECO_BUFFERS) $(FLOW_ECO_THREADS) $(FLOW_ECO_CLOCK_SLEW)
+FLOW_INPUTS_eco_route = $(FLOW_STAMPS)/eco.sha flow/eco_route.tcl
+FLOW_ECO_ROUTE_RETRIES ?= 3
+FLOW_ARGS_eco_route   = $(FLOW_ECO_ROUTE_RETRIES) $(FLOW_ROUTE_THREADS)
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/finish.sha
+$(FLOW_STAMPS)/eco_route.sha: $(FLOW_STAMPS)/eco.sha
 
-.PHONY: flow-eco
+.PHONY: flow-eco flow-eco-repair
+flow-eco-repair: $(FLOW_ECO_RESULTS)/6_0_eco_grt.odb
 flow-eco: $(FLOW_ECO_RESULTS)/6_final.gds
 
-$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/6_final.gds
+$(FLOW_ECO_RESULTS)/6_0_eco_grt.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(FLOW_ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ECO_THREADS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  'CORNERS=slow fast typical' 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  TRIGLAV_ECO_INPUT=$(abspath $(FLOW_RESULTS)/6_final.odb) \
 	  TRIGLAV_ECO_PARASITICS=$(abspath $(FLOW_RESULTS)/6_final.spef) \
-	  TRIGLAV_ECO_BUFFER_PERCENT=$(FLOW_ECO_BUFFERS) run
+	  TRIGLAV_ECO_BUFFER_PERCENT=$(FLOW_ECO_BUFFERS) TRIGLAV_ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) run
+
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco_route.sha | $(FLOW_ECO_RESULTS)/6_0_eco_grt.odb
+	rm -f $(FLOW_ECO_RESULTS)/6_1_* $(FLOW_ECO_RESULTS)/6_final*
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ROUTE_THREADS) RUN_SCRIPT=$(abspath flow/eco_route.tcl) \
+	  RUN_LOG_NAME_STEM=6_0_eco_route TRIGLAV_ECO_ROUTE_RETRIES=$(FLOW_ECO_ROUTE_RETRIES) run
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Floorplan and scan targets on the placed design, and the generated files
@@ -157,7 +179,7 @@ $(FLOW_WORK)/triglav_bfd_place.png: $(FLOW_RESULTS)/3_place.odb flow/layout_imag
 PYTHON_EXE ?= python3
 flow-route-image: $(FLOW_WORK)/triglav_bfd_route.png
 
-$(FLOW_WORK)/triglav_bfd_route.png: $(FLOW_RESULTS)/6_final.gds flow/gds_image.py
+$(FLOW_WORK)/triglav_bfd_route.png: $(FINAL_RESULTS)/6_final.gds flow/gds_image.py
 	$(PYTHON_EXE) flow/gds_image.py $< $@
 
 flow-clean:

@@ -12,11 +12,13 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [vars]
 power = "func"
+# The layout judged: the flow's own final database (base) or the timing ECO's (eco)
+flow_variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/triglav_bfd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/triglav_bfd/base/6_final.odb"
-gds = "build/flow/results/asap7/triglav_bfd/base/6_final.gds"
+odb = "build/flow/results/asap7/triglav_bfd/$flow_variant/6_final.odb"
+gds = "build/flow/results/asap7/triglav_bfd/$flow_variant/6_final.gds"
 
 # Kit macro with the project's own behavioural model
 [[macro]]
