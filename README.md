@@ -38,39 +38,27 @@ overflow and left setup at +1.5 ps and every endpoint at the 10 ps hold margin o
 eight iterations (2 hours 41 minutes, 14 threads, 42.8 GB at its peak). The own checks pass on
 it: the layout check (53.6% utilization, hold buffers 4.39% of the cell area), the scan
 description (unchanged), the scan shift simulation, and the four-state reset simulation, which
-failed on every earlier final netlist. Sign-off's slack, clocks and electrical checks ran on it
-for both variants (`signoff run ... --only slack,clocks,electrical`); the whole sign-off has not
-been run on it. Against `route-17`: setup -5.6 ps at SS on one endpoint (the memory BIST's
-polarity tag) against -50.7 ps on 46; hold met in func and bist, -25.3 ps at FF in capture on
-582 endpoints against -44.0 ps on 334, and -9.5 ps at FF in shift on one endpoint against -9.2 ps
-on 15; 3 pins over the slew limit at SS (worst 0.3222 ns against 0.32) against 229; the
-`scan_out` ports are buffered, but `scan_in[3]` now meets its flop with no buffer.
-The clocks check now passes port skew, and 17 clock pins exceed the 60 ps slew at TT (worst
-140.5 ps at `u_interpolator/snr_1_q[101]`) against 90 (worst 144.6 ps).
+failed on every earlier final netlist. The whole sign-off ran on it, both variants side by side
+(`make signoff SIGNOFF_RECORD=1` at commit 18a9e5a, run record Whole sign-off of route-19;
+`runs/signoff.csv` holds its figures). Both variants end `SIGNOFF OPEN`, the first verdict that is
+not FAIL: every failing check is on the pending list. 26 checks pass: lock, size, design,
+structure, grid, placement, bench, coverage, mutants, equivalence, macros, crossings, power, IR,
+parasitics, corners, gate-level simulation, RTL match, LVS (metal and vias traced to the cells'
+pins, since the kit has no LVS deck), DRC (in the 157 of the die's 782 windows that the deck
+drew), routing, exceptions, SDC, constraints, goals and faults. Open, against `route-17`'s whole
+sign-off: setup -5.6 ps at SS on one endpoint (the memory BIST's polarity tag) against -50.7 ps
+on 46; hold met in func and bist, -25.3 ps at FF in capture on 582 endpoints against -44.0 ps on
+334, and -9.5 ps at FF in shift on one endpoint against -9.2 ps on 15; 3 pins over the slew limit
+at SS (worst 0.3222 ns against 0.32) against 229; the `scan_out` ports are buffered, but
+`scan_in[3]` meets its flop with no buffer; port skew met; 17 clock pins over the 60 ps slew at TT
+(worst 140.5 ps at `u_interpolator/snr_1_q[101]`) against 90 (worst 144.6 ps). The own checks
+that `make signoff` runs afterwards were stopped so that the timing ECO's detailed route could
+start; they had passed on the same database before.
 
 `route-18`, the flow of commit b4e34a0, was stopped in detailed routing and is superseded. Its
 global-route hold repair, and that of the first start of `route-19`, were read as stalled on one
 endpoint; they were not: the repair's counter counts endpoints, not passes, and the other
 endpoints were being repaired (run record Route of the current commit: route-19 to GDS).
-
-The last whole sign-off is that of `route-17`, run by `make signoff SIGNOFF_RECORD=1` at commit
-f256d65: both power variants side by side, six jobs each, 88 minutes, each to its final verdict,
-then the own checks (run record Whole sign-off of route-17; `runs/signoff.csv` holds its
-figures). Both variants end `SIGNOFF FAIL` with 25 checks passed: lock, size, design, structure,
-grid, placement, bench, coverage, mutants, equivalence, macros, crossings, power, IR, parasitics,
-corners, gate-level simulation, LVS (metal and vias traced to the cells' pins, since the kit has
-no LVS deck), DRC (in the 157 of the die's 782 windows that the deck drew), routing, exceptions,
-SDC, constraints, goals and faults. The RTL match failed only on its own pending row: the final
-netlist matches the RTL, so the row is removed. Open: slack (setup -50.7 ps at SS in func and
-bist on 46 endpoints, the memory BIST's polarity tag into its mismatch registers; hold met in
-func and bist, -44.0 ps at FF in capture on 334 endpoints and -9.2 ps at FF in shift on 15),
-electrical (229 pins over the slew limit at SS, worst 0.47 ns; the 16 `scan_out` ports have no
-buffer), clocks (14 port registers 53.7 ps at worst from the mean arrival at SS, against 52.1;
-90 clock pins over the 60 ps clock slew at TT, worst 144.6 ps). Their rows in
-`signoff/pending` now carry the figures of `route-19`. Of the own checks, the layout check, the scan
-description and the scan shift simulation (all 16 chains flushed through the final netlist with
-the four scan clocks staggered) pass; the four-state reset simulation left `reg_irq` unknown
-with the interrupt enable written (it passes on `route-19`).
 
 The timing ECO stage (`make flow-eco`) has not yet given a routed database. On `route-17` it
 buffered the 16 `scan_out` ports and repaired slew, capacitance, setup (by sizing) and hold on
@@ -87,8 +75,8 @@ those of `route-15` in `runs/timing/route-15.rst`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, 4x4 MU at Ng = 4 | at most 18 cycles per group | 18.0 | bench `test=workload`, 6c091e2 |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -5.6 ps on one endpoint in func and bist (the memory BIST's polarity tag into its mismatch registers); -50.7 ps on 46 endpoints on `route-17` | `route-19` sign-off slack check (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
-| Hold at SS and FF, every mode | no violation | func and bist met; capture -25.3 ps at FF (582 endpoints), -6.1 ps at TT (64), -20.0 ps at SS (488); shift -9.5 ps at FF, -1.5 ps at TT and -1.3 ps at SS, one endpoint each; on `route-17` capture -44.0 ps at FF (334) and shift -9.2 ps at FF (15) | `route-19` sign-off slack check (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1041.6 ps, no violation | setup WNS -5.6 ps on one endpoint in func and bist (the memory BIST's polarity tag into its mismatch registers); -50.7 ps on 46 endpoints on `route-17` | `route-19` whole sign-off (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
+| Hold at SS and FF, every mode | no violation | func and bist met; capture -25.3 ps at FF (582 endpoints), -6.1 ps at TT (64), -20.0 ps at SS (488); shift -9.5 ps at FF, -1.5 ps at TT and -1.3 ps at SS, one endpoint each; on `route-17` capture -44.0 ps at FF (334) and shift -9.2 ps at FF (15) | `route-19` whole sign-off (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
 | Synthesized cells, buffers and ties aside | at most 150,000 | 135,061 (143,821 cell instances in the synthesized netlist, 8,760 of them buffers and ties, own count of `1_2_yosys.v`); 145,795 in all at freeze | `place-17`, e21099f; `place-06`, 6c091e2 |
 | Placed instances | about 50,000 (estimate), ceiling 100,000 | 142,076 placed; 161,967 standard cells in the final database, taps and fillers aside | `route-19`, 7b308b3, placement and own layout check |
 | Utilization | 53% | 50.7% placed, 53.6% in the final database | `route-19`, 7b308b3, placement and own layout check |
@@ -102,11 +90,11 @@ those of `route-15` in `runs/timing/route-15.rst`.
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (`make ci-function`), e21099f |
 | Global-route overflow | none | 0, 20.3% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `route-19`, 7b308b3; `grt-11c`, c8213bd |
 | Detailed route | clean | the router ends with no violation after eight iterations (2 h 41 min, 14 threads; 2 h 57 min at twelve on `route-17`); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-19`, 7b308b3; `route-17`, e21099f; `route-12`, 825dcff |
-| Static IR drop | 2.4% func, 3% shift | func 0.93% on VDD and 1.30% on VSS; shift 0.57% and 0.55% (static, at the 192 points of the power sources) | `route-17` whole sign-off, e21099f |
-| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `route-17` whole sign-off, e21099f |
-| Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | port skew met; clock slew open: 17 clock pins over 60 ps at TT, worst 140.5 ps at `u_interpolator/snr_1_q[101]`, in every mode; on `route-17` 90 pins over (worst 144.6 ps) and 14 port registers up to 53.7 ps from the mean (limit 52.1) | `route-19` sign-off clocks check (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
+| Static IR drop | 2.4% func, 3% shift | func 0.82% on VDD and 1.05% on VSS; shift 0.48% and 0.55% (static, at the 192 points of the power sources) | `route-19` whole sign-off, 7b308b3 |
+| BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `route-19` whole sign-off, 7b308b3 |
+| Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | port skew met; clock slew open: 17 clock pins over 60 ps at TT, worst 140.5 ps at `u_interpolator/snr_1_q[101]`, in every mode; on `route-17` 90 pins over (worst 144.6 ps) and 14 port registers up to 53.7 ps from the mean (limit 52.1) | `route-19` whole sign-off (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
 | No control output unknown after reset (four-state simulation) | all 21 known | all 21 known after reset, and `reg_irq` known with IRQ_ENABLE written (EVENTS 00000000); on `route-17` `reg_irq` stayed unknown | `route-19` own checks, 7b308b3; `route-17`, e21099f |
-| Signal slew and port buffers | within the library limits; a buffer at every port | open: 3 pins over the 0.32 ns slew limit at SS (worst 0.3222 ns; 229, worst 0.47 ns, on `route-17`); the `scan_out` ports are buffered, `scan_in[3]` is not | `route-19` sign-off electrical check (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
+| Signal slew and port buffers | within the library limits; a buffer at every port | open: 3 pins over the 0.32 ns slew limit at SS (worst 0.3222 ns; 229, worst 0.47 ns, on `route-17`); the `scan_out` ports are buffered, `scan_in[3]` is not | `route-19` whole sign-off (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
 
 ## Using the repository
 
@@ -128,7 +116,7 @@ synthesis, floorplan and placement took 23 minutes, the clock tree with its repa
 global routing 12 (54 with the repair that the stage now runs, trial `grt-17r`, eight threads), the detailed route 3 hours 5 minutes over eight iterations with a peak of
 41 GB, so nothing else of size fits beside it, and fill, final report and GDS about 10. The trial
 route stops after the first iteration (`FLOW_ROUTE_TRIAL=1`). A whole `signoff run` of both
-power variants side by side, six jobs each, took 88 minutes on `route-17` (87 on the trial route
+power variants side by side, six jobs each, took 67 minutes on `route-19` (88 on `route-17`, 87 on the trial route
 `route-10`), and holds about 11 GB a variant, with peaks that left under 3 GB free beside a 6 GB job, so nothing larger than a global route fits beside two of them. The
 own checks take about 25 to 45 minutes, most of it the Verilator build of the scan shift
 simulation, whose build holds about 16 GB, so it does not fit beside two sign-off runs. Every
