@@ -12,10 +12,13 @@ set block [ord::get_db_block]
 # Route, and retry where the router stops on a pin without access point
 # An ECO's detailed route on a routed block can stop with DRT-1231 on a pin
 # of a net that the ECO did not touch (route-17's ECO stopped so after 41
-# minutes). The wires of every net on that pin's instance are removed and the
-# route is started again, up to TRIGLAV_ECO_ROUTE_RETRIES times. The log of
-# this session names the pin; the error that reaches Tcl carries only the
-# message's number.
+# minutes). The wires of every net on the instance of each pin that the
+# stopped route named are removed and the route is started again, up to
+# TRIGLAV_ECO_ROUTE_RETRIES times. The log of this session names the pins; the
+# error that reaches Tcl carries only the message's number. On route-19 the
+# router named two pins at once, and the one left over stopped it again
+# (run record Timing ECO on route-19). Each start runs the router's first
+# iteration over the whole die again.
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -27,26 +30,35 @@ while { [catch { log_cmd detailed_route {*}$route_args } message] } {
   incr retries
   set lines [split [read [set channel [open $log]]] \n]
   close $channel
-  set pin ""
+  # Every pin that the stopped route named, since the last retry
+  set pins {}
   foreach line $lines {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
-  }
-  if { $pin eq "" } {
-    error "eco: DRT-1231 reported, but no pin found in $log"
-  }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-  if { $inst eq "NULL" } {
-    error "eco: instance of pin $pin not found"
-  }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      lappend nets [$net getName]
+    if { [string match "eco: retry *" $line] } {
+      set pins {}
+    }
+    if { [regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] } {
+      lappend pins $pin
     }
   }
+  if { $pins eq {} } {
+    error "eco: DRT-1231 reported, but no pin found in $log"
+  }
+  set nets {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "eco: instance of pin $pin not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set pin [join $pins ", "]
   puts "eco: retry $retries after DRT-1231 on $pin: wiring removed from [llength $nets] nets: $nets"
 }
 
