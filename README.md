@@ -60,13 +60,16 @@ global-route hold repair, and that of the first start of `route-19`, were read a
 endpoint; they were not: the repair's counter counts endpoints, not passes, and the other
 endpoints were being repaired (run record Route of the current commit: route-19 to GDS).
 
-The timing ECO stage (`make flow-eco`) has not yet given a routed database. On `route-17` it
-buffered the 16 `scan_out` ports and repaired slew, capacitance, setup (by sizing) and hold on
-its own view (setup from -50.9 to +0.8 ps, hold from -44.9 to +10.0 ps, 2,794 cells added), and
-global routing of the touched nets took seconds, but the detailed router worked through the whole
-die at the pace and memory of a full route (39.4 GB) and stopped 41 minutes into its first
-iteration on a pin without an access point (run record Timing ECO on route-17). It is not part
-of `make signoff`; repair at global route, in the flow since `route-18`, took its place on `route-19`.
+The timing ECO stage (`make flow-eco`) has not yet given a routed database, and nothing of it is
+signed off. On `route-19` (run `eco-19`, commit b902de9, run record Timing ECO on route-19) its
+repair session buffered `scan_in[3]`, gave the 23 clock sinks over 55 ps at TT 11 clock buffers
+of their own, and repaired slew, setup (by sizing) and hold with the typical corner loaded beside
+SS and FF: on its own view setup went from -5.8 to +1.9 ps and hold from -32.2 ps to the 10 ps
+margin, with 2,817 cells added. Its detailed route, like that of `route-17`'s ECO, worked through
+the whole die at the pace and memory of a full route (43.9 GB), and stopped three times on a scan
+flop's pin without an access point (DRT-1231); each retry started the router's iterations again,
+and the fourth start was stopped by hand for want of time. `make signoff FINAL_VARIANT=eco`
+would judge its layout; `make signoff` judges the flow's own (`FINAL_VARIANT=base`).
 
 The worst paths of each mode at SS and FF on `route-19`, from the `shift` variant's timing
 views, are in `runs/timing/route-19.rst`; those of `route-17` in `runs/timing/route-17.rst`, and
@@ -105,7 +108,8 @@ those of `route-15` in `runs/timing/route-15.rst`.
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with setup and hold repair, global route with repair and antennas, detailed route and fill, and the final database, netlist and GDS |
-| `make flow-eco` | the timing ECO on the final database: `scan_out` port buffers, slew, capacitance, setup (sizing only) and hold repair on its extracted parasitics, the touched nets routed again, and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco` (four threads; not yet part of `make signoff`, and its detailed route has not yet ended in a run) |
+| `make flow-eco` | the timing ECO on the final database, in two sessions: `scan_in` and `scan_out` port buffers, a clock buffer for far clock sinks over 55 ps at TT, slew, capacitance, setup (sizing only) and hold repair on the extracted parasitics at SS, TT and FF, the touched nets' global route (`make flow-eco-repair` stops here, four threads); then their detailed route (14 threads, alone on the machine; it restarts after DRT-1231 with the named pins' nets unrouted, up to three times), and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco`. Its detailed route has not yet ended in a run |
+| `make signoff FINAL_VARIANT=eco` | `make signoff` on the ECO's layout (the own checks too) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and `-D power=shift` side by side (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
 | `make own-checks` | the own checks on the final layout: chains, phases, SLVT and hold-buffer share, utilization and outline, the scan description, the scan shift simulation and the four-state reset simulation |
 | `make scan-description` | regenerate `doc/scan/` from the final database |
