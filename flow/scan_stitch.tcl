@@ -331,6 +331,26 @@ for { set phase 0 } { $phase < $phase_count } { incr phase } {
 
     # Stitch scan_in, the flops and the gated scan_out
     set previous [port_net $block "scan_in\[$chain\]"]
+
+    # Buffer the scan input where the flow's port buffering has not
+    # The RTL leaves scan_in unread, so the flow finds no load on it and puts
+    # no buffer there, and the chain's first flop would meet the port directly
+    # (route-19: sign-off's electrical check failed port_buffers on scan_in[3];
+    # hold repair had put a buffer on the other fifteen). The buffer stands
+    # inside the core by its pin.
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    if { $previous eq [$in_port getNet] } {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$buffer findITerm Y] connect $previous
+      set core [$block getCoreArea]
+      set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+      set x [expr { min(max([$pin_box xMin], [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu) }]
+      set y [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2 * $dbu) }]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
     foreach inst $members {
       set scan_in [$inst findITerm SI]
       $scan_in disconnect
