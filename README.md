@@ -55,6 +55,12 @@ at SS (worst 0.3222 ns against 0.32) against 229; the `scan_out` ports are buffe
 that `make signoff` runs afterwards were stopped so that the timing ECO's detailed route could
 start; they had passed on the same database before.
 
+Since `route-19`, commit f115ac8 changes the placement stage: scan stitching now buffers each
+`scan_in` port, so that `port_buffers` no longer depends on hold repair (trial `place-20`: all 16
+ports buffered, setup +32.6 ps at SS after placement, the scan description unchanged but for the
+database's name). No route of it exists yet, so `make flow-final` and every target after it
+(`make signoff` among them) reruns placement and every later stage, a full route included.
+
 `route-18`, the flow of commit b4e34a0, was stopped in detailed routing and is superseded. Its
 global-route hold repair, and that of the first start of `route-19`, were read as stalled on one
 endpoint; they were not: the repair's counter counts endpoints, not passes, and the other
