@@ -112,6 +112,10 @@ iterations before it. The repairs that it carries (the scan input buffer, the fa
 buffers, hold repair with the typical corner loaded) can go into the flow's stages before
 detailed routing, where one full route follows anyway: the clock buffers in the tree stage, the
 scan input buffers in scan stitching, and the typical corner in the global-route stage's repair.
-That is the next step; not done here.
+The scan input buffers are in scan stitching since commit f115ac8. For the clock buffers, the
+distance from a sink to its driver does not pick the sinks: on ``route-19``'s final database 135
+clock pins of registers, clock gates and macros lie over 40 um (Manhattan) from their net's
+driver, up to 136.5 um, and only 20 are over the slew limit (read by an own odb script, not
+committed). A slew reading on the global route's parasitics is the candidate; not done here.
 
 Not done: a complete detailed route of the ECO, its final report and GDS, sign-off on it.
