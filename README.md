@@ -58,8 +58,11 @@ start; they had passed on the same database before.
 Since `route-19`, commit f115ac8 changes the placement stage: scan stitching now buffers each
 `scan_in` port, so that `port_buffers` no longer depends on hold repair (trial `place-20`: all 16
 ports buffered, setup +32.6 ps at SS after placement, the scan description unchanged but for the
-database's name). No route of it exists yet, so `make flow-final` and every target after it
-(`make signoff` among them) reruns placement and every later stage, a full route included.
+database's name). Its flow, run `route-20`, has reached global route (`make flow-grt`, eight
+threads): placement +32.6 ps at SS, the tree stage setup +1.7 ps and hold -29.6 ps, and the
+global-route stage no overflow (19.95% of the tracks), setup +1.7 ps and every endpoint at the
+10 ps hold margin on its own view. Its detailed route has not started, so `make flow-final` and
+every target after it (`make signoff` among them) runs it, from the stage that is missing.
 
 `route-18`, the flow of commit b4e34a0, was stopped in detailed routing and is superseded. Its
 global-route hold repair, and that of the first start of `route-19`, were read as stalled on one
