@@ -106,7 +106,7 @@ those of `route-15` in `runs/timing/route-15.rst`.
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `route-19` whole sign-off, 7b308b3 |
 | Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | port skew met; clock slew open: 17 clock pins over 60 ps at TT, worst 140.5 ps at `u_interpolator/snr_1_q[101]`, in every mode; on `route-17` 90 pins over (worst 144.6 ps) and 14 port registers up to 53.7 ps from the mean (limit 52.1) | `route-19` whole sign-off (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
 | No control output unknown after reset (four-state simulation) | all 21 known | all 21 known after reset, and `reg_irq` known with IRQ_ENABLE written (EVENTS 00000000); on `route-17` `reg_irq` stayed unknown | `route-19` own checks, 7b308b3; `route-17`, e21099f |
-| Signal slew and port buffers | within the library limits; a buffer at every port | open: 3 pins over the 0.32 ns slew limit at SS (worst 0.3222 ns; 229, worst 0.47 ns, on `route-17`); the `scan_out` ports are buffered, `scan_in[3]` is not | `route-19` whole sign-off (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
+| Signal slew and port buffers | within the library limits; a buffer at every port | open: 3 pins over the 0.32 ns slew limit at SS (worst 0.3222 ns; 229, worst 0.47 ns, on `route-17`); the `scan_out` ports are buffered, `scan_in[3]` is not; scan stitching buffers all 16 `scan_in` ports since commit f115ac8 (trial `place-20`), not yet routed | `route-19` whole sign-off (both variants), 7b308b3; `route-17` whole sign-off, e21099f |
 
 ## Using the repository
 
