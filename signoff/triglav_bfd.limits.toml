@@ -71,3 +71,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_group"
 max = 18.0
+
+# Outline at RTL freeze: 53% utilization at the floorplan gives a 3:2 core of
+# 328.64 x 218.97 um inside a die of 332.964 x 223.290 um
+[[goal]]
+figure = "die_area_um2"
+max = 74400.0
