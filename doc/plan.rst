@@ -764,6 +764,15 @@ Changes after freeze
   simulation passes, with EVENTS reading 00000000 and ``reg_irq`` known in all 64 samples, and
   it passes on the final netlist of ``route-19``, the first route made from it (run record Route
   of the current commit: route-19 to GDS).
+- Expected word of the memory BIST registered. At sign-off of ``route-19`` the only setup miss
+  in func and bist was -5.6 ps at SS, from the BIST's polarity tag through the XOR that forms
+  the expected word and the compare of ten macros into ``mismatch_q[0]``: the tag drove all 1,280
+  compare gates through a buffer tree, and an INVx2 on that tree switched at 0.23 ns. The
+  expected word is now a 128-bit register, loaded from the tags' first stage in the cycle in
+  which the second stage used to be loaded, so that it equals the old combinational word in
+  every cycle and the compare starts at a register. The tags' second stages are gone, and 128
+  registers are added. The bench passes unchanged on the changed RTL, and the mutant check
+  caught 28 of 30 and 17 of 20 in control logic, as before.
 
 Macro row
 ~~~~~~~~~

@@ -146,9 +146,9 @@ module memory_bist (
   end
 
   // Follow each read to its data, two cycles after the macro access
-  logic [1:0]      read_tag_q;
-  logic [1:0]      polarity_tag_q;
-  logic [1:0][2:0] background_tag_q;
+  logic [1:0] read_tag_q;
+  logic       polarity_tag_q;
+  logic [2:0] background_tag_q;
 
   always_ff @(posedge bist_clk) begin
     if (reset) begin
@@ -159,22 +159,26 @@ module memory_bist (
   end
 
   always_ff @(posedge bist_clk) begin
-    polarity_tag_q   <= {polarity_tag_q[0], issue_polarity_q};
-    background_tag_q <= {background_tag_q[0], issue_background_q};
+    polarity_tag_q   <= issue_polarity_q;
+    background_tag_q <= issue_background_q;
   end
 
   // Compare every macro against the expected word
-  logic [127:0]        expected;
+  logic [127:0]        expected_q;
   logic [MACROS-1:0]   mismatch;
   logic                check_q;
   logic [MACROS-1:0]   mismatch_q;
   logic [MACROS-1:0]   fail_seen_q;
 
-  assign expected = BACKGROUND[background_tag_q[1]] ^ {128{polarity_tag_q[1]}};
+  // Build the expected word in the tag's second stage, so that the compare starts at a register
+  // and not at the polarity tag, which would otherwise drive all 1,280 compare gates
+  always_ff @(posedge bist_clk) begin
+    expected_q <= BACKGROUND[background_tag_q] ^ {128{polarity_tag_q}};
+  end
 
   always_comb begin
     for (int macro = 0; macro < MACROS; macro++) begin
-      mismatch[macro] = |(bist_rdata[macro] ^ expected);
+      mismatch[macro] = |(bist_rdata[macro] ^ expected_q);
     end
   end
 
