@@ -201,6 +201,14 @@ path that is tighter than in the flow is an output launched by a later phase (77
 test-mode budgets, and the crossings and resets their functional bounds, which cover only the
 functional clocks.
 
+Between different scan clocks ``flow.sdc`` carries 80 ps of hold uncertainty, 30 ps more than
+the capture constraints. Before detailed routing the flow times the block on an estimate of its
+wires, and between two scan clocks that estimate read hold 20 ps better than extraction at the
+median and up to 42 ps better at the worst on ``route-19``, because the separate scan clock trunks
+share no path whose error would cancel (run record Hold correlation between global route and
+sign-off). The extra 30 ps lets repair cover that error on the paths where it occurs. Sign-off
+reads the 50 ps of the capture constraints.
+
 Port budgets follow the clock tree. Before the tree is built the budgets count from the clock
 edge. After clock tree synthesis, set ``::clock_tree_built`` to 1 and source ``flow.sdc`` again,
 before timing repair. The clocks are then propagated and each budget counts from the register

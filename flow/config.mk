@@ -19,11 +19,14 @@ export SDC_FILE           = $(TRIGLAV_FLOW)/constraints.tcl
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# Corners, SS for synthesis and placement, SS and FF for repair
-export CORNER         = WC
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Corners, SS for synthesis and placement, SS, FF and TT for repair
+# Sign-off reads hold at TT too, where capture hold failed on route-19
+# (-6.1 ps), and judges clock slew there.
+export CORNER            = WC
+export CORNERS           = slow fast typical
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Threshold voltages: the first gives the flops and clock buffers
 export ASAP7_USE_VT = LVT SLVT

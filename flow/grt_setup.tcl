@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.15
 puts "triglav: global-route layer adjustments M2 0.40, M3 0.35, M4 0.10, M5 0.15, M6 0.10, M7 0.15"
+
+# Estimate wires with the layer values calibrated against extraction
+source $::env(TRIGLAV_FLOW)/layer_rc_estimate.tcl
