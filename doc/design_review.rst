@@ -3,6 +3,9 @@ Triglav-BFD design review
 
 The plan was reviewed before design work by reading it against the requirements, working concrete
 cases through it and recomputing its budgets. A second reading of the plan added cases 15 to 19.
+Cases 20 to 23 came from the whole sign-off of ``route-19`` and the runs that traced it, and
+cases 24 to 30 from a review of the plan's Macro clocks section, read against the requirements
+and the rest of the plan before the change was built.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=workload`` and so on), and
 sign-off items by their check.
@@ -145,3 +148,85 @@ sign-off items by their check.
        a request when it sees the core in reset, and the core's receiver must see the request
        low before it takes a new one.
      - ``test=resets``
+   * - 20
+     - The global-route repair left every hold endpoint at +10 ps on its own estimate, and
+       sign-off read -25.3 ps at FF in capture on the same database. The estimate made the clock
+       tree 20 to 45 ps slower than extraction, and between two scan clocks the two trunks'
+       errors do not cancel.
+     - serious
+     - The global-route estimate uses layer values calibrated against extraction, the flow's
+       constraints carry 30 ps more hold uncertainty between scan clocks than sign-off's, and
+       the typical corner joins the repair.
+     - Run record Hold correlation between global route and sign-off (``corr-19``); sign-off
+       hold in capture at FF, TT and SS.
+   * - 21
+     - Every macro's clock gate hung on phase 0 and on a short branch of its own, so in capture
+       the macro clock pins arrived up to 240 ps ahead of their read registers on other scan
+       clocks, and the 1,280 read-data bits carried hold-buffer chains in the pin channels.
+     - serious
+     - Each macro's gate moves to its read registers' phase at scan stitching, and the tree stage
+       brings the macro clock pin 100 ps ahead of those registers (the plan, section Macro
+       clocks).
+     - The tree stage's macro clock report; sign-off hold in capture and func.
+   * - 22
+     - A clock sink far from the rest of its leaf net, on a leaf net routed from M2, misses the
+       60 ps clock slew limit at TT (17 pins on ``route-19``, worst 140.5 ps). Distance from the
+       driver does not pick these pins.
+     - moderate
+     - The global-route stage reads every clock pin's slew at TT on its own parasitics and gives
+       the sinks over 50 ps a buffer of their own, and the tree and global-route stages report
+       the pins over the limit.
+     - The global-route stage's clock sink report; sign-off's clock slew check.
+   * - 23
+     - An ECO on the routed block legalized 2,817 new cells, removed the wiring of 2,739 nets,
+       and its detailed route then worked through the whole die at full-route memory and
+       stopped on pins without access.
+     - moderate
+     - The fixes that the ECO made (scan input buffers, far-sink clock buffers, hold at TT) are
+       made ahead of the route in the flow, and the ECO stays for small changes.
+     - Run record ECO routing on route-19.
+   * - 24
+     - The macro clock offset is set only at SS in functional mode, while hold is signed off at
+       FF and in capture, and the budget left out the derate on the unshared clock paths.
+     - serious
+     - The plan's table now gives SS and FF with the 5% derate on about 650 and 420 ps of
+       unshared clock path. The stage measures the offset at SS only, and the FF figure is an
+       estimate.
+     - Sign-off hold on the macro pins and read registers at SS and FF.
+   * - 25
+     - A stripe boundary inside a pin channel puts some of a macro's read registers on another
+       scan clock than the macro, where the read hold is about +3 ps at SS before wire delay.
+     - moderate
+     - Listed in the plan. Keeping all 128 read registers of a macro in one stripe is not done.
+     - Sign-off hold in capture.
+   * - 26
+     - The read-side hold margin rests on the macro model's typical-only clock to output at every
+       corner.
+     - moderate
+     - The plan marks every figure of the Macro clocks table as an estimate.
+     - None beyond sign-off, which reads the same model.
+   * - 27
+     - The macro gates' enable is held off by ``scan_enable`` in shift, not by ``test_mode``, which
+       is the reason the shift constraints give for disabling the clock gates' enable checks.
+     - moderate
+     - The plan gives the macro gates' own reason. The constraint files' comment is unchanged.
+     - Sign-off slack in shift.
+   * - 28
+     - The memory BIST's write data reaches all ten macros from the west edge within the setup
+       budget that the offset leaves.
+     - moderate
+     - The offset of 100 ps leaves more of the cycle to the write side than the 99 to 215 ps of
+       ``route-19``.
+     - Sign-off setup in bist at SS.
+   * - 29
+     - One delay buffer is about 26 ps, so the offset cannot be met exactly.
+     - minor
+     - The plan gives the offset within half a buffer step.
+     - The tree stage's macro clock report.
+   * - 30
+     - The delay chains ahead of the macro gates sit in the pin channels and add clock pins.
+     - minor
+     - The chains stand by each gate. The gates' clock pins are covered by the clock slew
+       reports of the tree and global-route stages.
+     - The global-route stage's clock sink report; detailed-route violations in the channels.
+

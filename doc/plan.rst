@@ -527,7 +527,8 @@ the launching flop, the BIST multiplexer in the wrapper and the route. They also
 hold at all corners, because the model has one view. A flop's clock to output at FF is about 30 to
 45 ps, short of the 58 ps that the hold and its 8 ps uncertainty ask. Each of the 1,380 macro
 inputs (138 on each macro) therefore gets one or two hold buffers, about 80 to 160 um2 or 1% of
-the cell area (estimate).
+the cell area (estimate), unless the macro clock arrives ahead of the launching flops, as the
+Macro clocks section arranges.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -606,6 +607,50 @@ test enable is tied low and their enable is the access, forced low while ``scan_
 the macros draw no clock current and see no cross-phase timing in shift. They take no reset,
 because the macro needs none and a clock edge without ``ce_in`` corrupts the model's output.
 
+Macro clocks
+~~~~~~~~~~~~
+
+Each macro's clock gate is placed on the phase tree of the stripe that holds most of the
+macro's 128 read registers, and it is moved there at scan stitching with the flops. A read is
+then timed within one scan clock in capture, where the 50 ps between different scan clocks would
+otherwise fall on all 1,280 read-data bits. The tree builder gives a macro's gate a short branch
+of its own. On the repaired tree of ``route-19`` the macro clock pins arrived 99 to 215 ps ahead
+of their read registers at SS in functional mode, and in capture, where they hung on
+``scan_clk0``, up to 240 ps ahead. The clock-tree stage therefore adds a chain of buffers ahead of each gate, until the
+macro clock pin arrives d = 100 ps ahead of the mean arrival of its read registers at SS in
+functional mode, within half a buffer step (about 13 ps). The chain scales with the tree, so d
+is about 65 ps at FF (estimate, measured by the stage's report).
+
+The offset shares the hold margin between the two sides of the macro. On the read side the
+macro's clock to output is 196 ps (218 ps less the 10% derate) at every corner, because the model
+has one view, so that side has margin to give. On the write side the macro asks 55 ps of hold
+(50 ps and its derate), more than a flop's clock to output at FF. The table gives the margins
+before any wire delay, with the read register's hold of 10 ps, 8 ps of uncertainty within a
+clock and 50 ps between scan clocks, and the 5% derate on the unshared clock paths (about
+650 ps at SS and 420 ps at FF, since the macro's branch leaves its tree near the root). Every
+figure rests on the typical-only macro view and is an estimate.
+
+============================================  ===================================================  ======  ======
+Check                                         Basis, ps                                            SS      FF
+============================================  ===================================================  ======  ======
+Read hold, register on the macro's clock      196 - d - 10 - 8 - derate                            +45     +92
+Read hold, register on another scan clock     196 - d - 10 - 50 - derate                           +3      +50
+Write hold, register on the macro's clock     flop 60 or 30 + multiplexer 25 or 15 + d - 55 - 8    +89     +26
+                                              - derate
+Write hold, register on another scan clock    as above with 50 in place of 8                       +47     -16
+Write setup at SS                             (1041.6 - 30 - 55 - d - 25) / 1.05                   792
+Read setup at SS                              1041.6 - 30 - 240 + d - 25 - 25, for the wire        822
+============================================  ===================================================  ======  ======
+
+Only the write pins fed from another stripe's registers may still need a hold buffer at FF, in
+place of the one or two on each of the 1,380 macro inputs that the Macro paths section counted,
+and the read data needs none. A stripe boundary can fall inside a pin channel, so some of a
+macro's read registers can be on another scan clock than the macro. Those take the second row
+and may need a buffer at SS. The macro takes the scan clock of its read registers' stripe in
+capture. In shift the macro clocks are held off by ``scan_enable`` through the gate's enable,
+and not by ``test_mode``, so the shift constraints' exception on the clock gates' enable
+checks holds for the macro gates for that reason.
+
 Resets
 ~~~~~~
 
@@ -645,6 +690,18 @@ The flow repairs against one merged SDC, with all six clocks, ``test_mode`` and 
 left free, and the functional and scan clocks physically exclusive. Hold is then repaired for all
 four modes in one pass. Sign-off reads the four mode constraints.
 
+Timing closure
+~~~~~~~~~~~~~~
+
+The flow closes timing before detailed routing, on the global route's estimate with layer values
+calibrated against extraction and with 30 ps more hold uncertainty between scan clocks than
+sign-off takes, because the estimate cannot see the error between two separate scan clock trunks
+(run record Hold correlation between global route and sign-off). Clock sinks over 50 ps of
+slew at TT get their own buffer at the same stage. A detailed route starts only when that view
+shows no miss. The ECO stage on the routed block is for a change of a few cells: its detailed
+route runs every region of the die in each iteration, so an ECO of thousands of cells costs a
+full route (run record ECO routing on route-19).
+
 Scan
 ----
 
@@ -676,8 +733,8 @@ Capture
 The test controller must pulse only one scan clock in each capture cycle and hold the other three
 low. Capture in phase on four separate pins would rely on the SoC delivering the four edges within
 the 8 ps hold uncertainty, and would clock all scan flops at once. The capture constraints still
-time the four clocks rising together at 0, and add 50 ps of hold uncertainty between different
-scan clocks, 58 ps in all.
+time the four clocks rising together at 0, with 50 ps of hold uncertainty between different
+scan clocks in place of the 8 ps within one clock.
 
 Floorplan
 ---------

@@ -20,6 +20,11 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export CTS_CLUSTER_SIZE       = 15
 export CTS_CLUSTER_DIAMETER   = 25
 
+# Macro clocks
+# Each macro clock pin is brought this far ahead of its read registers' mean
+# arrival at SS (Triglav-BFD plan, section Macro clocks).
+export TRIGLAV_MACRO_CLOCK_OFFSET = 100
+
 # Hold margin
 # config.mk's 10 ps stands for every stage. On route-17 the flow's own timing
 # at global route (grt-17, global-route parasitics, both corners) gave hold
@@ -43,6 +48,13 @@ export CTS_CLUSTER_DIAMETER   = 25
 # -117 ps on the matrix store's write enable.)
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(TRIGLAV_FLOW)/grt_setup.tcl
+
+# Clock sinks over this slew at TT on the global route's parasitics get a
+# buffer of their own after the stage's repair, which then runs again (ps).
+# The estimate put a long leaf driver's input wire at 47.5 ps where
+# extraction read 64.7 (route-19), so the stage keeps 10 ps from the limit.
+export POST_GLOBAL_ROUTE_TCL  = $(TRIGLAV_FLOW)/grt_clock.tcl
+export TRIGLAV_GRT_CLOCK_SLEW = 50
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -1,12 +1,13 @@
 # Timing repair on the built tree
 
-# Move leaf clock drivers next to their loads, balance the five trees against
-# each other in each mode, bring the late and early port registers to the
-# core clock's mean arrival, then read the
-# constraints again with propagated clocks: port budgets then count from the
-# tree's mean arrival at each corner.
+# Move leaf clock drivers next to their loads, bring each macro's clock pin to
+# its read registers, balance the five trees against each other in each mode,
+# bring the late and early port registers to the core clock's mean arrival,
+# then read the constraints again with propagated clocks: port budgets then
+# count from the tree's mean arrival at each corner.
 set ::clock_tree_built 1
 source $::env(TRIGLAV_FLOW)/clock_leaf_place.tcl
+source $::env(TRIGLAV_FLOW)/macro_clock.tcl
 set report_stage cts_built
 source $::env(TRIGLAV_FLOW)/tree_report.tcl
 source $::env(TRIGLAV_FLOW)/tree_balance.tcl
@@ -31,3 +32,7 @@ estimate_parasitics -placement
 set report_stage cts_repair
 source $::env(TRIGLAV_FLOW)/place_report.tcl
 source $::env(TRIGLAV_FLOW)/tree_report.tcl
+
+# Report the clock pins' slew at TT on placement parasitics
+source $::env(TRIGLAV_FLOW)/clock_sinks.tcl
+triglav_report_clock_slew cts_repair 60

@@ -13,8 +13,8 @@ source $::env(TRIGLAV_FLOW)/layer_rc.tcl
 # Nets that repair changes are estimated from placement, and the rest keep
 # their extracted values. The stock final report reads the file once,
 # without a corner, and its fast-corner hold then differs from sign-off's.
-# The stage loads the typical corner too (CORNERS on its command line), at
-# which sign-off judges clock slew and reads hold as well.
+# The flow's corners include the typical one, at which sign-off judges clock
+# slew and reads hold as well.
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(TRIGLAV_ECO_PARASITICS)
 }
@@ -97,109 +97,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Split clock nets whose far sinks have slow edges
-# Sign-off limits the slew at every clock pin of a register, clock gate or
-# macro to 60 ps at the typical corner. On route-19, 20 such pins were over
-# it in func mode, up to 140.5 ps (sign-off's own view of that run): each
-# sits 40 to 90 um from its net's driver, with the net's other sinks close to
-# the driver. Sinks over TRIGLAV_ECO_CLOCK_SLEW ps at the typical corner are
-# taken. The far sinks of a net are grouped within 20 um of the group's
-# first (slowest) sink, and each group gets a clock buffer at its centre,
-# which shortens the slow wire to the sinks to a few microns. The buffer's
-# own input is a buffer pin, which the limit does not cover. The buffer moves
-# the group's clock arrival by a few picoseconds, which the hold and setup
-# repair below see.
-proc triglav_typical_slew { pin } {
-  array set keys {-corner typical}
-  set scenes [sta::parse_scenes_or_all keys]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach rf {rise fall} {
-      set slew [$vertex slew_scenes_string $rf $scenes max 0 6]
-      if { ![string is double -strict $slew] } {
-        error "eco: unparsed slew '$slew' at [get_full_name $pin]"
-      }
-      set worst [expr { max($worst, $slew) }]
-    }
-  }
-  return $worst
-}
-set clock_limit $::env(TRIGLAV_ECO_CLOCK_SLEW)
-set dbu [$block getDbUnitsPerMicron]
-set clock_groups {}
-foreach net [$block getNets] {
-  if { [$net getSigType] ne "CLOCK" } {
-    continue
-  }
-  set far {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk} } {
-      continue
-    }
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set slew [triglav_typical_slew $pin]
-    if { $slew > $clock_limit } {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend far [list $slew $pin [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
-    }
-  }
-  set groups {}
-  foreach sink [lsort -real -decreasing -index 0 $far] {
-    lassign $sink slew pin x y
-    set placed 0
-    for { set i 0 } { $i < [llength $groups] } { incr i } {
-      lassign [lindex $groups $i 0] _ _ x0 y0
-      if { abs($x - $x0) + abs($y - $y0) <= 20.0 } {
-        lset groups $i [concat [lindex $groups $i] [list $sink]]
-        set placed 1
-        break
-      }
-    }
-    if { !$placed } {
-      lappend groups [list $sink]
-    }
-  }
-  foreach group $groups {
-    lappend clock_groups [list [$net getName] $group]
-  }
-}
-set clock_buffer 0
-foreach entry $clock_groups {
-  lassign $entry net_name group
-  set pins {}
-  set xs 0.0
-  set ys 0.0
-  foreach sink $group {
-    lassign $sink slew pin x y
-    lappend pins $pin
-    set xs [expr { $xs + $x }]
-    set ys [expr { $ys + $y }]
-    puts [format "eco: clock sink %s at (%.1f, %.1f), %.1f ps, on %s" \
-      [get_full_name $pin] $x $y $slew $net_name]
-  }
-  set x [expr { $xs / [llength $group] }]
-  set y [expr { $ys / [llength $group] }]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name triglav_clock_sink_buffer_${clock_buffer}_ \
-    -net_name triglav_clock_sink_net_${clock_buffer}_
-  # insert_buffer appends to the names given: find the buffer from a sink's net
-  set sink_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  foreach iterm [$sink_net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set inst [$iterm getInst]
-    }
-  }
-  if { ![string match triglav_clock_sink_buffer_${clock_buffer}_* [$inst getName]] } {
-    error "eco: sink [get_full_name [lindex $pins 0]] is driven by [$inst getName], not by the new clock buffer"
-  }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
-      [$iterm getNet] setSigType CLOCK
-    }
-  }
-  puts [format "eco: clock buffer %s for %d sinks at (%.1f, %.1f)" [$inst getName] [llength $group] $x $y]
-  incr clock_buffer
-}
-puts "eco: $clock_buffer clock buffers for far sinks over $clock_limit ps"
+source $::env(TRIGLAV_FLOW)/clock_sinks.tcl
+triglav_split_far_sinks $::env(TRIGLAV_ECO_CLOCK_SLEW) triglav_clock_sink
 
 # Repair slew and capacitance, then setup and hold, on the extracted parasitics
 # Setup repair only resizes cells and swaps their threshold voltage: on a

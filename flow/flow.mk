@@ -53,8 +53,8 @@ FLOW_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sha flow/keep_clock_muxes.tcl flow/
 FLOW_INPUTS_place     = $(FLOW_STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl
 FLOW_INPUTS_repair    = $(FLOW_STAMPS)/place.sha flow/repair_report.tcl
 FLOW_INPUTS_cts       = $(FLOW_STAMPS)/place.sha flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_leaf_place.tcl flow/tree_balance.tcl flow/port_clock.tcl \
-                        flow/tree_report.tcl
-FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.sha flow/grt_setup.tcl
+                        flow/tree_report.tcl flow/macro_clock.tcl flow/clock_sinks.tcl
+FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.sha flow/grt_setup.tcl flow/grt_clock.tcl flow/clock_sinks.tcl flow/layer_rc_estimate.tcl
 FLOW_INPUTS_route     = $(FLOW_STAMPS)/grt.sha
 FLOW_ARGS_route       = $(FLOW_ROUTE_ARGS)
 FLOW_INPUTS_finish    = $(FLOW_STAMPS)/route.sha flow/layer_rc.tcl flow/backend.mk
@@ -126,11 +126,9 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/finish.sha | $(FLOW_RESULTS)/5_route
 # touched nets' global route run in one session (eco.tcl, four threads),
 # which saves 6_0_eco_grt.odb; the detailed route runs in a second session
 # from that database (eco_route.tcl), alone on the machine like the flow's
-# own route, so that a stopped route restarts there. The repair session loads
-# the typical corner beside the flow's two, since sign-off judges clock slew
-# there.
+# own route, so that a stopped route restarts there.
 FLOW_ECO_RESULTS   = $(FLOW_WORK)/results/asap7/triglav_bfd/eco
-FLOW_INPUTS_eco    = $(FLOW_STAMPS)/finish.sha flow/eco.tcl
+FLOW_INPUTS_eco    = $(FLOW_STAMPS)/finish.sha flow/eco.tcl flow/clock_sinks.tcl
 FLOW_ECO_BUFFERS  ?= 2
 FLOW_ECO_THREADS  ?= 4
 # Clock sinks slower than this at the typical corner get a buffer of their own (ps)
@@ -149,7 +147,6 @@ flow-eco: $(FLOW_ECO_RESULTS)/6_final.gds
 $(FLOW_ECO_RESULTS)/6_0_eco_grt.odb: $(FLOW_STAMPS)/eco.sha | $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(FLOW_ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(FLOW_ECO_THREADS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
-	  'CORNERS=slow fast typical' 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  TRIGLAV_ECO_INPUT=$(abspath $(FLOW_RESULTS)/6_final.odb) \
 	  TRIGLAV_ECO_PARASITICS=$(abspath $(FLOW_RESULTS)/6_final.spef) \
 	  TRIGLAV_ECO_BUFFER_PERCENT=$(FLOW_ECO_BUFFERS) TRIGLAV_ECO_CLOCK_SLEW=$(FLOW_ECO_CLOCK_SLEW) run
@@ -168,6 +165,7 @@ flow-check: $(FLOW_RESULTS)/3_place.odb
 	python3 scripts/check_layout.py --self-test
 	python3 scripts/gen_scan_description.py --self-test
 	python3 scripts/timing_summary.py --self-test
+	python3 scripts/correlate.py --self-test
 
 # Placement picture: scan flops coloured by phase
 flow-image: $(FLOW_WORK)/triglav_bfd_place.png

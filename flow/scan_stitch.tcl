@@ -143,6 +143,58 @@ proc stripes_below { net } {
   return $::below($net)
 }
 
+# Scan flops that a net reaches through buffers
+proc net_flops { net depth } {
+  set found {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set inst [$load getInst]
+    if { [is_scan_flop $inst] } {
+      lappend found $inst
+    } elseif { $depth > 0 && [is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL" } {
+      lappend found {*}[net_flops [[$inst findITerm Y] getNet] [expr { $depth - 1 }]]
+    }
+  }
+  return $found
+}
+
+# Phase of the stripe that holds most of a macro's read registers
+proc read_phase { macro } {
+  set votes [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    foreach inst [net_flops $net 8] {
+      dict incr votes $::phase($inst)
+    }
+  }
+  if { [dict size $votes] == 0 } {
+    utl::error FLW 936 "Macro [$macro getName] drives no scan flop."
+  }
+  set best [lindex [dict keys $votes] 0]
+  dict for {phase count} $votes {
+    if { $count > [dict get $votes $best] } {
+      set best $phase
+    }
+  }
+  return $best
+}
+
+# Macros that a clock gate drives
+proc gated_macros { gate } {
+  set macros {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] } {
+      lappend macros [$iterm getInst]
+    }
+  }
+  return $macros
+}
+
 proc centroid { net phase } {
   set sum_x 0
   set sum_y 0
@@ -176,6 +228,20 @@ proc split_net { block net targets } {
       }
     } elseif { [is_clock_gate $inst] } {
       set phases [stripes_below [[$inst findITerm GCLK] getNet]]
+      set macros [gated_macros $inst]
+      if { [llength $phases] == 0 && [llength $macros] == 1 } {
+        # Clock a macro from its read registers' stripe, so that a read in capture is timed
+        # within one scan clock and not against the 50 ps between scan clocks
+        set phase [read_phase [lindex $macros 0]]
+        set target [dict get $targets $phase]
+        if { [[$inst findITerm CLK] getNet] ne $target } {
+          [$inst findITerm CLK] disconnect
+          [$inst findITerm CLK] connect $target
+        }
+        incr ::macro_gates
+        utl::info FLW 937 "Macro [[lindex $macros 0] getName] is clocked on phase $phase."
+        continue
+      }
       if { [llength $phases] == 0 } {
         continue
       }
@@ -212,6 +278,7 @@ proc split_net { block net targets } {
 }
 
 set ::cloned 0
+set ::macro_gates 0
 set targets {}
 for { set phase 0 } { $phase < $phase_count } { incr phase } {
   dict set targets $phase [lindex $phase_nets $phase]
@@ -417,7 +484,8 @@ for { set phase 0 } { $phase < $phase_count } { incr phase } {
 close $report
 
 utl::info FLW 935 "Stitched $total scan flops into $chain_count chains over $phase_count phases;\
- [llength $reg_flops] on the register clock, $::cloned clock gates cloned."
+ [llength $reg_flops] on the register clock, $::cloned clock gates cloned, $::macro_gates macro clock gates\
+ moved to their read registers' phase."
 
 # Report the stitched placement
 set report_stage global_place

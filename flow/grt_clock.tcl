@@ -1,0 +1,27 @@
+# Clock sinks after global routing
+
+source $::env(TRIGLAV_FLOW)/clock_sinks.tcl
+set clock_limit $::env(TRIGLAV_GRT_CLOCK_SLEW)
+triglav_report_clock_slew grt_repaired 60
+
+# Buffer the far sinks over the stage's limit, then route and repair again
+log_cmd global_route -start_incremental
+set added [triglav_split_far_sinks $clock_limit triglav_grt_clock_sink]
+log_cmd detailed_placement
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_sinks.rpt
+log_cmd estimate_parasitics -global_routing
+if { $added > 0 } {
+  repair_timing_helper
+  log_cmd global_route -start_incremental
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_repair.rpt
+  log_cmd estimate_parasitics -global_routing
+}
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# Report the stage's final view
+triglav_report_clock_slew grt_final 60
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
