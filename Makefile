@@ -81,9 +81,14 @@ own-layout_check:
 	python3 scripts/check_layout.py --self-test
 	python3 scripts/check_layout.py --odb $(FINAL_RESULTS)/6_final.odb
 
+# The description carries the shift power and BIST figures of the committed
+# runs/signoff.csv, which a recorded sign-off rewrites before the own checks run,
+# so the check reads the committed copy.
 own-scan_description:
 	python3 scripts/gen_scan_description.py --self-test
-	python3 scripts/gen_scan_description.py --odb $(FINAL_RESULTS)/6_final.odb --check
+	mkdir -p build/scan
+	git show HEAD:runs/signoff.csv > build/scan/committed_signoff.csv
+	python3 scripts/gen_scan_description.py --odb $(FINAL_RESULTS)/6_final.odb --check --figures build/scan/committed_signoff.csv
 
 # Chain and stagger description for the test controller, from the final database
 scan-description: $(FINAL_RESULTS)/6_final.gds

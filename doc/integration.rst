@@ -1,0 +1,345 @@
+Triglav-BFD integration
+=======================
+
+Triglav-BFD is one flat ASAP7 block of 332.964 x 223.290 um with ten ``fakeram_256x128``
+macros along its south edge. It runs on a 960 MHz core clock and a 250 MHz register clock, and
+in test mode on four scan clocks at 200 MHz. The streams enter and leave on the north edge, and
+the clocks, resets, register port and test pins on the west edge. Ports and registers are
+given in the Triglav-BFD interface, and every timing exception in the Triglav-BFD timing
+constraints. This page gives what you need to place the block in a system on chip.
+
+The block is not signed off. Its newest complete database is run ``route-19``, whose whole
+sign-off (run ``signoff-19``, run record Whole sign-off of route-19) ends ``SIGNOFF OPEN`` in
+both power variants: 26 checks pass and slack, clocks and electrical stay open. Every figure
+below is from ``route-19`` and ``signoff-19`` unless its row names another run, and figures that
+rest on the macro model's typical-only view are marked as estimates.
+
+Clocks
+------
+
+Every input, clock pins included, is timed as driven by a ``BUFx4_ASAP7_75t_L``, and every output
+drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ps)
+     - Uncertainty, setup / hold (ps)
+     - Modes
+   * - ``core_clk``
+     - 960 MHz
+     - 1041.6
+     - 30 / 8
+     - func, bist
+   * - ``reg_clk``
+     - 250 MHz
+     - 4000
+     - 120 / 8
+     - func, bist
+   * - ``scan_clk0`` to ``scan_clk3``
+     - 200 MHz
+     - 5000
+     - 150 / 8
+     - shift, capture
+
+``core_clk`` and ``reg_clk`` are asynchronous to each other. Every path between them ends on a
+two-flop synchronizer or on data held across a handshake, so you need no phase relation between
+them. The four scan clocks are one related group. In test mode a clock multiplexer at the root of
+each of the four core clock trees selects its scan clock, and the register clock tree takes
+``scan_clk0``. The multiplexers are AO22 gates with a static select, so ``test_mode`` may change
+only while the functional and the scan clocks are all low.
+
+Port budgets count from the mean arrival of the clock at the block's own registers, not from the
+clock pin, so balance your clock tree to the block's registers. The table gives the clock
+arrival at the registers as sign-off's timing reads it in func for the functional clocks and in
+capture for the scan clocks (mean, with the earliest and latest register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS arrival (ps)
+     - FF arrival (ps)
+   * - ``core_clk``
+     - 24,968
+     - 582.7 (485.3 to 638.1)
+     - 355.3 (301.4 to 411.6)
+   * - ``reg_clk``
+     - 976
+     - 161.0 (126.5 to 171.6)
+     - 94.9 (75.5 to 102.4)
+   * - ``scan_clk0``
+     - 6,486
+     - 483.8 (453.1 to 516.2)
+     - 291.2 (268.4 to 309.5)
+   * - ``scan_clk1``
+     - 6,486
+     - 524.0 (422.7 to 570.7)
+     - 312.7 (255.3 to 365.5)
+   * - ``scan_clk2``
+     - 6,486
+     - 509.3 (443.3 to 568.7)
+     - 312.6 (276.0 to 370.5)
+   * - ``scan_clk3``
+     - 6,486
+     - 511.7 (462.2 to 545.8)
+     - 323.9 (299.5 to 349.6)
+
+Port budgets
+------------
+
+The budget is the delay that your logic may take outside the block, in and out, and every
+minimum delay is 0 from the same reference. What is left inside is the period less the budget and
+the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - Budget in and out (ps)
+     - Left inside (ps)
+   * - ``rpt_*``
+     - func, bist
+     - ``core_clk``
+     - 470
+     - 541.6
+   * - ``mtx_*``
+     - func, bist
+     - ``core_clk``
+     - 520
+     - 491.6
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
+       ``reg_irq``
+     - func, bist
+     - ``reg_clk``
+     - 1600
+     - 2280
+   * - ``scan_in[n]``, ``scan_out[n]``
+     - shift, capture
+     - ``scan_clk(n / 4)``
+     - 2200
+     - 2650
+   * - every other port, ``test_mode``, ``scan_enable`` and both resets included
+     - shift, capture
+     - ``scan_clk0``
+     - 2200
+     - 2650 less the launch phase
+
+Hold at a port rests on that minimum delay of 0. In func and bist the worst hold slack at FF is
++3.2 ps, on ``rpt_data[18]``, so an input must not change before the block's own registers have
+been clocked. In shift an output that a later phase launches has that phase's offset less to reach
+its pin (775 ps from ``scan_clk3``).
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is synchronized in its own clock by three
+flops, so its clock must run while it is low. They are independent: each clears its own domain
+alone, and you may apply them in either order or together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum low
+     - Takes effect
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 40 ns
+     - within four ``core_clk`` cycles of each edge of the pin
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 40 ns
+     - within four ``reg_clk`` cycles of each edge of the pin
+
+The 40 ns covers the register port reset, which must also bring the START and BIST handshakes
+through the core to idle (36.1 ns, Triglav-BFD plan, section Resets). No port accepts a transfer
+before the fourth edge of its clock after its reset pin rises. At power-up and after test mode
+apply both. Sign-off bounds each reset to its synchronizer by 1041.6 ps, so you need
+no timing relation between the reset edge and the clock.
+
+Test mode
+---------
+
+Tie ``test_mode`` and ``scan_enable`` low in functional use. ``scan_out`` is low while
+``test_mode`` is 0. The sequence that a test controller runs, with the order of ``test_mode`` and
+``scan_enable`` against the scan clocks, the chains, the test time and the memory BIST's register
+sequence, is in the Scan chain and stagger description, which is generated from the final
+database. For a load at 200 MHz it gives 8,115 ns with set-up (1,622 flops in the longest chain),
+and 8,115 ns for each further pattern.
+
+What you deliver on the four scan clock pins:
+
+- In shift, each pin runs at 5000 ps with a 50% duty cycle, rising at 0, 625, 1250 and 1875 ps
+  for ``scan_clk0`` to ``scan_clk3``. No path between registers in shift joins two scan clocks
+  (none in the shift timing of ``signoff-19``), so the 625 ps spacing matters to timing only at
+  the functional outputs, which are timed against ``scan_clk0``. It spreads the supply current
+  over four edges, each of which switches a quarter of the 25,944 scan flops.
+- In capture, pulse exactly one pin in each capture cycle and hold the other three low. The
+  capture constraints time all four as rising together, with 50 ps of hold uncertainty between
+  different pins in place of the 8 ps of one pin. They therefore assume that your four pins rise
+  within 50 ps of each other whenever more than one is pulsed.
+
+Do not rely on that 50 ps. On ``route-19`` capture misses hold by up to 25.3 ps at FF on 582
+endpoints, 6.1 ps at TT on 64 and 20.0 ps at SS on 488 (macro read data, since on that route the
+macros take ``scan_clk0`` in test mode and most of their read registers another scan clock). Of
+these, 527 at FF, 63 at TT and 487 at SS lie between two different scan clocks. The worst of them
+has 24.7 ps of slack before the 50 ps, so two pins pulsed together would have to rise within about
+25 ps of each other at FF. With one pin pulsed per cycle none of them can fail, because the
+launching and capturing registers are never clocked by the same edge. Of the rest, 54 at FF start
+at functional input ports (worst -14.9 ps at ``rpt_data[119]``), which you avoid by holding every
+other input steady through the capture cycle, and one at each corner is a scan input, which capture
+does not use.
+
+Power and IR drop
+-----------------
+
+The M8 and M9 mesh under the bumps has straps 1.6 um wide on a 10 um pitch, VDD straps on
+multiples of 10 um in die coordinates and VSS straps 5 um later. Sign-off feeds each rail where
+its 16 um square bump pads land on the M9 straps of that rail, eight feed points a pad (two straps
+of four points), 192 a rail. The IR figures below hold only for this bump pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um, die coordinates)
+     - Bumps
+   * - VDD
+     - x = 25 to 275, y = 25 to 175, both on a 50 um pitch
+     - 24
+   * - VSS
+     - x = 50 to 300, y = 50 to 200, both on a 50 um pitch
+     - 24
+
+Power is read at the typical corner (0.7 V) on the bench's workloads, and the static IR drop at
+the 192 feed points of each rail. Sign-off allows 3% a rail in shift, and 2.4% in func, which is
+3% at 1.25 times the workload's power since the drop is linear in current. The share column is
+the part of the 3% drop budget that the block uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, workload
+     - Power (mW)
+     - Mean current (mA)
+     - IR drop, VDD
+     - IR drop, VSS
+     - Share of 3%, VDD / VSS
+   * - func, ``test=workload``
+     - 77.04, of which 25.0 is added for the macros (estimate)
+     - 110.1, 4.6 a bump
+     - 0.82% (5.76 mV, estimate)
+     - 1.05% (7.36 mV, estimate)
+     - 27% / 35% (estimate)
+   * - shift, ``test=shift``
+     - 42.05
+     - 60.1, 2.5 a bump
+     - 0.48% (3.34 mV)
+     - 0.55% (3.85 mV)
+     - 16% / 18%
+
+The bist and capture modes have no power run. In shift the macros' clocks are stopped, and the
+macro model gives 1.5 mW of the 42.05 mW (the instance table of the shift power run). Split by
+each scan clock's share of the scan flops, the shift power gives about 10.5 mW and 75 pC per
+phase edge (an estimate, with its basis, in the Scan chain and stagger description). No transient
+or dynamic IR analysis has been run.
+
+Hold at the FF corner
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst hold slack at FF (ps)
+     - Endpoints failing
+     - Worst path
+   * - func
+     - +3.2
+     - 0
+     - ``rpt_data[18]`` into ``u_report_ingest/first_snr_q[18]``
+   * - bist
+     - +3.2
+     - 0
+     - as func
+   * - shift
+     - -9.5
+     - 1
+     - ``u_interpolator/mtx_data[248]`` into a lane register's scan input, one link of a chain on
+       ``scan_clk3``
+   * - capture
+     - -25.3
+     - 582
+     - ``u_report_buffer/u_ram_1/rdata[118]`` (``scan_clk0``) into
+       ``u_interpolator/snr_0_q[118]`` (``scan_clk1``), see Test mode
+
+Of these, only the shift miss lies on a path that every pattern uses, since the capture misses
+are avoided as Test mode describes. The same link misses by 1.5 ps at TT, and at SS
+``scan_in[6]`` misses by 1.3 ps into its chain's first flop.
+
+SRAM macro model
+----------------
+
+``fakeram_256x128`` has a typical Liberty view only, and its GDS has no layout. Sign-off derates
+its cell delays by 10% early and late instead of the 5% of the standard cells, and times every
+corner with its typical arcs. The following figures rest on the macro model and are estimates:
+
+- the macro paths at SS and FF, that is read data into the wrapper's read register and the 50 ps
+  setup and hold of each of the 1,380 macro inputs, which hold repair buffered against;
+- capture hold at SS (-20.0 ps on 488 endpoints, 487 of them macro read data into the read
+  registers) and at TT (-6.1 ps on 64, 54 of them such paths), which one scan clock per capture
+  cycle avoids in any case;
+- the func power, where 2.5 mW is added to each macro on top of its Liberty energy, and the func
+  IR drop that follows from it;
+- the memory BIST's pass on the final netlist, which ran against the bench's behavioural model of
+  the macro.
+
+Once you have the real SRAM's views at every corner, rerun timing, power and IR drop with them,
+and merge its layout into the GDS before DRC and LVS.
+
+Known misses
+------------
+
+These are the open rows of the sign-off's pending list, all on ``route-19``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Where
+   * - Setup at SS, func and bist
+     - -5.6 ps, one endpoint
+     - ``u_memory_bist/polarity_tag_q[1]`` into ``u_memory_bist/mismatch_q[0]``
+   * - Hold in capture
+     - -25.3 ps at FF (582), -6.1 ps at TT (64), -20.0 ps at SS (488)
+     - see Test mode and SRAM macro model
+   * - Hold in shift
+     - -9.5 ps at FF, -1.5 ps at TT, -1.3 ps at SS, one endpoint each
+     - see Hold at the FF corner
+   * - Clock slew at TT, every mode
+     - 17 clock pins over 60 ps, worst 140.5 ps
+     - ``u_interpolator/snr_1_q[101]``, a leaf load 42 um from the rest of its net
+   * - Signal slew at SS, every mode
+     - 3 pins over 0.32 ns, worst 0.3222 ns
+     - ``_144317_/A2``
+   * - Port buffers
+     - ``scan_in[3]`` meets its first scan flop with no buffer
+     - buffered at scan stitching since commit f115ac8, not yet routed
+
+The timing ECO on ``route-19`` (run ``eco-19``) repaired setup to +1.9 ps and hold to its 10 ps
+margin on its own view and buffered ``scan_in[3]``, but its detailed route did not finish, so
+none of it is signed off.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for integration into ``build/handoff``: GDS, LEF, Liberty,
+SPEF, SDC and the pin file.

@@ -157,5 +157,7 @@ the Python on the path has no `tkinter`).
 | `doc/interface.rst` | ports, registers, report and output formats, tone map, resets |
 | `doc/constraints.rst` | modes, clocks, port budgets and every timing exception with its reason |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `doc/integration.rst` | what a system on chip must give the block: clocks, scan clocks in shift and capture, resets, port budgets, bumps, power and IR drop, known misses |
+| `doc/scan/` | chains, stagger, test sequence and time, memory BIST sequence and shift supply current, generated from the final database |
 | `runs/` | the runs table and a record of each run that decided something |
 | `tb/README.rst` | the testbench runs |
