@@ -17,72 +17,30 @@ The dense M7 columns over the macros' pin channels carry their read and write da
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 6c091e2 (see the plan, section
-RTL freeze). Four changes came after freeze, each with the report or test that called for it (see the
-plan, section Changes after freeze): commit 4c0c13a gives each matrix-store macro its own copy of
-the store write enable (setup at global route and sign-off); commit dc41b24 keeps the enable's
-own register, which synthesis had merged with those copies so that sign-off's RTL match failed
-on `route-15`; commit e21099f builds each CORDIC step's adders as `carry_add` modules, since
-synthesized again they came out as ripple chains that missed setup by 181.6 ps at placement;
-commit 19bd56c gives the register port's event toggles the core reset, since the four-state
-reset simulation of every final netlist up to `route-17` left `reg_irq` unknown. `route-19` is
-made from all four, and the four-state simulation passes on its final netlist.
+The design is **not signed off**. Its newest complete database is `route-19`, the flow of commit
+7b308b3 from synthesis to GDS, and its whole sign-off (`make signoff SIGNOFF_RECORD=1` at commit
+18a9e5a, run record Whole sign-off of route-19) ends `SIGNOFF OPEN` in both power variants: 26
+checks pass, and slack, clocks and electrical stay open, each with a row in `signoff/pending`. The
+own checks pass on the same database. The figures below are those of `route-19` unless a row
+names another run.
 
-The newest complete database is `route-19`: the flow of commit 7b308b3 (the RTL of commit 19bd56c
-and the tree stage of commit ee766ec) run by `make flow-final` from synthesis to GDS with no hand
-edit, detailed routing at 14 threads (run records Clock slew at global route, and Route of the
-current commit: route-19 to GDS). Placement met setup at SS (+31.4 ps, 142,076 cells), the tree
-stage ended with setup +0.1 ps and hold at -40.0 ps, and the global-route stage routed with no
-overflow and left setup at +1.5 ps and every endpoint at the 10 ps hold margin on its own view
-(2,813 hold buffers by an own count of the databases). The router ended with no violation after
-eight iterations (2 hours 41 minutes, 14 threads, 42.8 GB at its peak). The own checks pass on
-it: the layout check (53.6% utilization, hold buffers 4.39% of the cell area), the scan
-description (unchanged), the scan shift simulation, and the four-state reset simulation, which
-failed on every earlier final netlist. The whole sign-off ran on it, both variants side by side
-(`make signoff SIGNOFF_RECORD=1` at commit 18a9e5a, run record Whole sign-off of route-19;
-`runs/signoff.csv` holds its figures). Both variants end `SIGNOFF OPEN`, the first verdict that is
-not FAIL: every failing check is on the pending list. 26 checks pass: lock, size, design,
-structure, grid, placement, bench, coverage, mutants, equivalence, macros, crossings, power, IR,
-parasitics, corners, gate-level simulation, RTL match, LVS (metal and vias traced to the cells'
-pins, since the kit has no LVS deck), DRC (in the 157 of the die's 782 windows that the deck
-drew), routing, exceptions, SDC, constraints, goals and faults. Open, against `route-17`'s whole
-sign-off: setup -5.6 ps at SS on one endpoint (the memory BIST's polarity tag) against -50.7 ps
-on 46; hold met in func and bist, -25.3 ps at FF in capture on 582 endpoints against -44.0 ps on
-334, and -9.5 ps at FF in shift on one endpoint against -9.2 ps on 15; 3 pins over the slew limit
-at SS (worst 0.3222 ns against 0.32) against 229; the `scan_out` ports are buffered, but
-`scan_in[3]` meets its flop with no buffer; port skew met; 17 clock pins over the 60 ps slew at TT
-(worst 140.5 ps at `u_interpolator/snr_1_q[101]`) against 90 (worst 144.6 ps). The own checks
-that `make signoff` runs afterwards were stopped so that the timing ECO's detailed route could
-start; they had passed on the same database before.
+The misses of `route-19` were traced and their fixes are in the flow since, but no route has yet
+been made from them:
 
-Since `route-19`, commit f115ac8 changes the placement stage: scan stitching now buffers each
-`scan_in` port, so that `port_buffers` no longer depends on hold repair (trial `place-20`: all 16
-ports buffered, setup +32.6 ps at SS after placement, the scan description unchanged but for the
-database's name). Its flow, run `route-20`, has reached global route (`make flow-grt`, eight
-threads): placement +32.6 ps at SS, the tree stage setup +1.7 ps and hold -29.6 ps, and the
-global-route stage no overflow (19.95% of the tracks), setup +1.7 ps and every endpoint at the
-10 ps hold margin on its own view. Its detailed route has not started, so `make flow-final` and
-every target after it (`make signoff` among them) runs it, from the stage that is missing.
+- Capture hold (-25.3 ps at FF): the global-route estimate read the clock tree 20 to 45 ps slow
+  and capture hold 20 ps optimistic (run record Hold correlation between global route and
+  sign-off). Global route now estimates with calibrated layer values, the flow's constraints
+  carry 30 ps more hold uncertainty between scan clocks, and TT joins the repair (commit 504e303).
+- Macro read data crossing scan clocks: each macro is clocked on its read registers' phase,
+  100 ps ahead of them (commit 345b9e0, the plan's section Macro clocks).
+- Clock slew at TT (17 pins): global route buffers clock sinks over 50 ps at TT on its own
+  parasitics (commit 345b9e0).
+- Setup -5.6 ps at SS: the memory BIST's expected word is a register (commit 246ddad).
+- `scan_in[3]` without a buffer: scan stitching buffers every `scan_in` port (commit f115ac8).
 
-`route-18`, the flow of commit b4e34a0, was stopped in detailed routing and is superseded. Its
-global-route hold repair, and that of the first start of `route-19`, were read as stalled on one
-endpoint; they were not: the repair's counter counts endpoints, not passes, and the other
-endpoints were being repaired (run record Route of the current commit: route-19 to GDS).
-
-The timing ECO stage (`make flow-eco`) has not yet given a routed database, and nothing of it is
-signed off. On `route-19` (run `eco-19`, commit b902de9, run record Timing ECO on route-19) its
-repair session buffered `scan_in[3]`, gave the 23 clock sinks over 55 ps at TT 11 clock buffers
-of their own, and repaired slew, setup (by sizing) and hold with the typical corner loaded beside
-SS and FF: on its own view setup went from -5.8 to +1.9 ps and hold from -32.2 ps to the 10 ps
-margin, with 2,817 cells added. Its detailed route, like that of `route-17`'s ECO, worked through
-the whole die at the pace and memory of a full route (43.9 GB), and stopped three times on a scan
-flop's pin without an access point (DRT-1231); each retry started the router's iterations again,
-and the fourth start was stopped by hand for want of time. `make signoff FINAL_VARIANT=eco`
-would judge its layout; `make signoff` judges the flow's own (`FINAL_VARIANT=base`).
-
-The worst paths of each mode at SS and FF on `route-19`, from the `shift` variant's timing
-views, are in `runs/timing/route-19.rst`; those of `route-17` in `runs/timing/route-17.rst`, and
-those of `route-15` in `runs/timing/route-15.rst`.
+The worst paths of each mode at SS and FF on `route-19` are in `runs/timing/route-19.rst`. The
+run-by-run history of the earlier routes is in `runs/README.rst`, section Status of earlier
+routes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -93,13 +51,14 @@ those of `route-15` in `runs/timing/route-15.rst`.
 | Placed instances | about 50,000 (estimate), ceiling 100,000 | 142,076 placed; 161,967 standard cells in the final database, taps and fillers aside | `route-19`, 7b308b3, placement and own layout check |
 | Utilization | 53% | 50.7% placed, 53.6% in the final database | `route-19`, 7b308b3, placement and own layout check |
 | Outline | 3:2, long side north | 328.64 x 218.97 um core, 1.501:1 | `route-19`, 7b308b3, own layout check |
+| Die area (outline frozen with the RTL) | at most 74,400 um2 | 74,347.5 um2, a die of 332.964 x 223.290 um | `route-19`, 7b308b3, `flow/config.mk` |
 | Scan chains | 16, lengths within 2% | 16 chains of 1,621 to 1,622 flops | `route-19`, 7b308b3, own layout check |
 | Scan flops on one phase | at most 26% | 25.0% each, every flop on its chain's phase tree | `route-19`, 7b308b3, own layout check |
 | SLVT share | at most 25% of instances | 4.5% | `route-19`, 7b308b3, own layout check |
 | Hold buffers | under 8% of cell area | 4.39% (14,614 buffers, 1,065.4 um2) in the final database; 3.06% (10,075) in `route-17`, 7.24% (25,082) in `route-11` before the trees were balanced | `route-19`, 7b308b3, own layout check; `route-17`, e21099f; `route-11`, 281cb18 |
 | Phase tree insertion at SS | balanced | functional mode: means of 609.4, 615.3, 609.6 and 618.0 ps; test mode, with the register tree: 558.2 to 598.9 ps; 72 to 109 ps spread within a phase tree in functional mode (placement parasitics) | `cts-17`, e21099f, tree report |
 | Coverage | 90% of lines and branches | 99.9% of lines (1,724 of 1,726) and 99.9% of branches (740 of 741), no exclusion | sign-off function checks (`make ci-function`), e21099f |
-| Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst` | sign-off function checks (`make ci-function`), e21099f |
+| Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst`; the same on the RTL of commit 246ddad | sign-off function checks (`make ci-function`), e21099f and 246ddad |
 | Global-route overflow | none | 0, 20.3% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes | `route-19`, 7b308b3; `grt-11c`, c8213bd |
 | Detailed route | clean | the router ends with no violation after eight iterations (2 h 41 min, 14 threads; 2 h 57 min at twelve on `route-17`); before the trees were balanced it stopped at 3,360 after five, all in the middle matrix-store pin channel | `route-19`, 7b308b3; `route-17`, e21099f; `route-12`, 825dcff |
 | Static IR drop | 2.4% func, 3% shift | func 0.82% on VDD and 1.05% on VSS; shift 0.48% and 0.55% (static, at the 192 points of the power sources) | `route-19` whole sign-off, 7b308b3 |
@@ -116,7 +75,7 @@ those of `route-15` in `runs/timing/route-15.rst`.
 | `make bench` | sign-off lock, design and bench on the RTL (about a minute) |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with setup and hold repair, global route with repair and antennas, detailed route and fill, and the final database, netlist and GDS |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with the macro clock chains and setup and hold repair, global route with repair, antennas and far clock sinks buffered at TT, detailed route and fill, and the final database, netlist and GDS |
 | `make flow-eco` | the timing ECO on the final database, in two sessions: `scan_in` and `scan_out` port buffers, a clock buffer for far clock sinks over 55 ps at TT, slew, capacitance, setup (sizing only) and hold repair on the extracted parasitics at SS, TT and FF, the touched nets' global route (`make flow-eco-repair` stops here, four threads); then their detailed route (14 threads, alone on the machine; it restarts after DRT-1231 with the named pins' nets unrouted, up to three times), and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco`. Its detailed route has not yet ended in a run |
 | `make signoff FINAL_VARIANT=eco` | `make signoff` on the ECO's layout (the own checks too) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and `-D power=shift` side by side (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
