@@ -18,6 +18,7 @@ help:
 	@echo "make bench        sign-off lock, design and bench on the RTL"
 	@echo "make ci           the CI checks (function, flow to placement, early sign-off, floorplan check)"
 	@echo "make signoff      every level from a clean checkout to GDS, then the full sign-off"
+	@echo "make handoff      the integration views of the final layout, checked, in build/handoff"
 
 # Reference model and test cases
 cases:
@@ -39,6 +40,7 @@ ci-function: model-check
 
 # Implementation flow through placement
 include flow/flow.mk
+include flow/handoff.mk
 
 # Early sign-off on the placed database
 early: $(FLOW_RESULTS)/3_place.odb

@@ -81,6 +81,7 @@ routes.
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and `-D power=shift` side by side (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
 | `make own-checks` | the own checks on the final layout: chains, phases, SLVT and hold-buffer share, utilization and outline, the scan description, the scan shift simulation and the four-state reset simulation |
 | `make scan-description` | regenerate `doc/scan/` from the final database |
+| `make handoff` | the integration views of the final layout into `build/handoff`: GDS, netlists with and without physical cells, abstract LEF, Liberty models of each mode at SS, TT and FF with a comparison to flat timing, SPEF, self-contained SDC and the pin file, then the view check (`scripts/check_handoff.py`); about 12 minutes |
 
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
 has changed. In run `route-17` (commit e21099f, eight threads, twelve for detailed routing)
@@ -116,6 +117,7 @@ the Python on the path has no `tkinter`).
 | `doc/interface.rst` | ports, registers, report and output formats, tone map, resets |
 | `doc/constraints.rst` | modes, clocks, port budgets and every timing exception with its reason |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
+| `doc/handoff.rst` | the hand-off views, how each is made and what the view check reads |
 | `doc/integration.rst` | what a system on chip must give the block: clocks, scan clocks in shift and capture, resets, port budgets, bumps, power and IR drop, known misses |
 | `doc/scan/` | chains, stagger, test sequence and time, memory BIST sequence and shift supply current, generated from the final database |
 | `runs/` | the runs table and a record of each run that decided something |
