@@ -1,10 +1,21 @@
-# Clock sinks after global routing
+# Hold and clock sinks after global routing
 
+# Repair hold again with the kit's delay cells
+# The platform bars every *xp* cell, the HB delay cells among them, so hold
+# repair strings BUFx2 cells. At the tree stage of route-21 it stopped at
+# -85.8 ps (RSZ-0064) on capture paths between stripes that ask for over
+# 100 ps at FF, which a few delay cells give.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+log_cmd global_route -start_incremental
+repair_timing_helper
+log_cmd detailed_placement
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_delay_cells.rpt
+log_cmd estimate_parasitics -global_routing
+
+# Buffer the far clock sinks over the stage's limit, then route and repair again
 source $::env(TRIGLAV_FLOW)/clock_sinks.tcl
 set clock_limit $::env(TRIGLAV_GRT_CLOCK_SLEW)
 triglav_report_clock_slew grt_repaired 60
-
-# Buffer the far sinks over the stage's limit, then route and repair again
 log_cmd global_route -start_incremental
 set added [triglav_split_far_sinks $clock_limit triglav_grt_clock_sink]
 log_cmd detailed_placement
