@@ -41,6 +41,7 @@ ci-function: model-check
 # Implementation flow through placement
 include flow/flow.mk
 include flow/handoff.mk
+include tb/formal/formal.mk
 
 # Early sign-off on the placed database
 early: $(FLOW_RESULTS)/3_place.odb

@@ -74,6 +74,7 @@ routes.
 | `make ci` | the test command: model check, sign-off lock, design, bench, mutants and coverage on the RTL, the flow through placement, the early sign-off on the placed database, and the floorplan and scan check with the layout checks' self-tests |
 | `make bench` | sign-off lock, design and bench on the RTL (about a minute) |
 | `make cases` | regenerate `tests/cases` from the reference model |
+| `make formal` | the equivalence proofs of four surviving mutants and their failing self-checks (`tb/formal/`, about 9 minutes) |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with the macro clock chains and setup and hold repair, global route with repair, antennas and far clock sinks buffered at TT, detailed route and fill, and the final database, netlist and GDS |
 | `make flow-eco` | the timing ECO on the final database, in two sessions: `scan_in` and `scan_out` port buffers, a clock buffer for far clock sinks over 55 ps at TT, slew, capacitance, setup (sizing only) and hold repair on the extracted parasitics at SS, TT and FF, the touched nets' global route (`make flow-eco-repair` stops here, four threads); then their detailed route (14 threads, alone on the machine; it restarts after DRT-1231 with the named pins' nets unrouted, up to three times), and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco`. Its detailed route has not yet ended in a run |
