@@ -38,6 +38,14 @@ been made from them:
 - Setup -5.6 ps at SS: the memory BIST's expected word is a register (commit 246ddad).
 - `scan_in[3]` without a buffer: scan stitching buffers every `scan_in` port (commit f115ac8).
 
+Run `route-21`, the flow of commit 2e31de4 with all of these, has reached global route with no
+miss on that stage's own view: no overflow (20.62% of the tracks), setup +0.1 ps, hold at the
+10 ps margin with 80 ps between scan clocks, and no clock pin over 60 ps at TT (run record
+Route-21 to global route). Its detailed route has not started, so `make flow-final` and every
+target after it starts there. Its tree stage left hold at -85.8 ps on capture paths between
+stripes whose setup slack is smaller than the hold they ask for, which only the global-route
+repair met, on its own estimate.
+
 The worst paths of each mode at SS and FF on `route-19` are in `runs/timing/route-19.rst`. The
 run-by-run history of the earlier routes is in `runs/README.rst`, section Status of earlier
 routes.
