@@ -23,6 +23,11 @@ capture    met                              -2.3 ps, 1 (route-19: -25.3, 582)
 =========  ===============================  ===============================
 
 Hold at TT and SS is met in every mode (route-19: capture -6.1 ps on 64 and -20.0 ps on 488).
+The clock check read 6 clock pins over 60 ps at TT in every mode, worst 73.1 ps at an alignment
+``aligned_rows[40]`` register (route-19: 17, worst 140.5 ps), and port skew failed on 2 of the
+472 ``core_clk`` port registers, worst ``u_interpolator/out_valid_q`` at 55.3 ps from the mean
+against 52.1 (route-19: met). That register is one of the sinks that the global-route stage gave
+a clock buffer of its own, whose delay moved it from the mean.
 The one capture and shift endpoint is ``g_lane[0].u_lane/r_sin[41]`` (SI), the one func endpoint
 the input ``rpt_data[21]``. Electrical fails on signal slew: 89 pins over 0.32 ns at SS, worst
 0.4598 ns at a hold buffer's input (route-19: 3 pins, worst 0.3222 ns).
@@ -62,5 +67,5 @@ that it covered has shrunk to a few picoseconds. The next flow run should carry 
 (the 5th percentile of the error), set in the stage hooks rather than in ``flow.sdc``, so that
 changing it reruns only the tree and global-route stages.
 
-Not run: the clock check ended after this record was written (see the runs table), a full
-detailed route of ``route-21``, and every other sign-off check on this layout.
+Not run: a full detailed route of ``route-21``, and every sign-off check on this layout other
+than slack, clocks and electrical. The clock check took 54 minutes.

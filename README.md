@@ -44,8 +44,9 @@ miss on that stage's own view: no overflow (20.62% of the tracks), setup +0.1 ps
 Route-21 to global route). A trial route of it (first router iteration only, 49,752 routing
 violations) read at sign-off's timing: capture hold -2.3 ps at FF on one endpoint against
 -25.3 ps on 582, hold met at TT and SS, but setup -61.3 ps at SS on 101 functional endpoints that
-carry hold buffers for the flow's extra 30 ps between scan clocks, and 89 signal pins over the
-slew limit (run record Trial route of route-21 and its timing). Its full detailed route has not
+carry hold buffers for the flow's extra 30 ps between scan clocks, 89 signal pins over the slew
+limit, 6 clock pins over 60 ps at TT (worst 73.1 ps against 140.5) and 2 port registers over the
+port skew (run record Trial route of route-21 and its timing). Its full detailed route has not
 run, so `make flow-final` and every target after it starts there. Its tree stage left hold at -85.8 ps on capture paths between
 stripes whose setup slack is smaller than the hold they ask for, which only the global-route
 repair met, on its own estimate.
