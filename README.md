@@ -13,7 +13,8 @@ clocks.
 The picture shows run `route-19` (commit 7b308b3), the GDS after its clean detailed route, drawn by
 `flow/gds_image.py`: the routing layers M2 to M7 (M7 in red on top), the power stripes of M8
 and M9 as outlines, and the ten SRAM macros along the south edge, whose model has no layout.
-The dense M7 columns over the macros' pin channels carry their read and write data north. The placement picture of run `cts-08` is `runs/images/cts.png`.
+The dense M7 columns over the macros' pin channels carry their read and write data north. The placement picture of run `cts-08` is `runs/images/cts.png`. No picture of `route-21` is
+committed, since only its trial route, with routing violations, has a GDS.
 
 ## Status
 
@@ -41,8 +42,9 @@ been made from them:
 Run `route-21`, the flow of commit 2e31de4 with all of these, has reached global route with no
 miss on that stage's own view: no overflow (20.62% of the tracks), setup +0.1 ps, hold at the
 10 ps margin with 80 ps between scan clocks, and no clock pin over 60 ps at TT (run record
-Route-21 to global route). A trial route of it (first router iteration only, 49,752 routing
-violations) read at sign-off's timing: capture hold -2.3 ps at FF on one endpoint against
+Route-21 to global route). A trial route of it (run `trial-21`, commit 8fa1c0a, first router
+iteration only, 49,752 routing violations) read at sign-off's timing (slack, clocks and electrical
+only, func variant; worst paths in `runs/timing/trial-21.rst`): capture hold -2.3 ps at FF on one endpoint against
 -25.3 ps on 582, hold met at TT and SS, but setup -61.3 ps at SS on 101 functional endpoints that
 carry hold buffers for the flow's extra 30 ps between scan clocks, 89 signal pins over the slew
 limit, 6 clock pins over 60 ps at TT (worst 73.1 ps against 140.5) and 2 port registers over the
