@@ -67,7 +67,25 @@ Global-route stage time                       77 min               93 min
 The route-21 hold figures count 80 ps between scan clocks, route-19's 50 ps. The global-route
 view shows no miss of any class, so the detailed route may start from it.
 
-Not done: the detailed route, GDS and sign-off of this database. The tree stage's stuck
+Detailed route
+--------------
+
+``make signoff SIGNOFF_RECORD=1`` at commit 8d508dd started the detailed route from this global
+route (the stage stamps of synthesis to global route matched, so no earlier stage ran again), at
+14 threads. It ended with no routing violation after eight iterations in 2 h 50 min, with a peak
+of 44.8 GB (route-19: 2 h 49 min in the same eight iterations, 43.8 GB):
+
+.. code-block:: text
+
+   iteration   0      1      2      3     4     5     6     7
+   violations  49752  7553   5680   251   14    7     7     0
+
+Antenna check: no net or pin violation. Fill, the final report and the GDS took 7 minutes. The
+final database holds 398,059 instances, of them 220,801 fillers and 8,981 taps; the layout
+picture ``images/route.png`` is drawn from its GDS by ``flow/gds_image.py``. Its sign-off is run
+record Whole sign-off of route-21.
+
+Left open: the tree stage's stuck
 endpoints show a conflict that the global-route repair met only on its own estimate: where
 stripes cut a functional path with little setup slack, the capture hold between scan clocks needs
 a smaller skew between the phase trees at those registers, not more buffers.
