@@ -3,8 +3,8 @@ Triglav-BFD design review
 
 The plan was reviewed before design work by reading it against the requirements, working concrete
 cases through it and recomputing its budgets. A second reading of the plan added cases 15 to 19.
-Cases 20 to 23 came from the whole sign-off of ``route-19`` and the runs that traced it, and
-cases 24 to 30 from a review of the plan's Macro clocks section, read against the requirements
+Cases 20 to 23 came from the whole sign-off of ``route-19`` and the runs that traced it, case 31
+from the whole sign-off of ``route-21``, and cases 24 to 30 from a review of the plan's Macro clocks section, read against the requirements
 and the rest of the plan before the change was built.
 Each row gives the failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their plusargs (``test=workload`` and so on), and
@@ -158,7 +158,9 @@ sign-off items by their check.
        constraints carry 30 ps more hold uncertainty between scan clocks than sign-off's, and
        the typical corner joins the repair.
      - Run record Hold correlation between global route and sign-off (``corr-19``); sign-off
-       hold in capture at FF, TT and SS.
+       hold in capture at FF, TT and SS. On ``route-21`` (run record Whole sign-off of
+       route-21) capture hold misses on one endpoint by 2.0 ps at FF, against 582 endpoints and
+       25.3 ps on ``route-19``; the cost of the extra 30 ps is case 31.
    * - 21
      - Every macro's clock gate hung on phase 0 and on a short branch of its own, so in capture
        the macro clock pins arrived up to 240 ps ahead of their read registers on other scan
@@ -167,7 +169,9 @@ sign-off items by their check.
      - Each macro's gate moves to its read registers' phase at scan stitching, and the tree stage
        brings the macro clock pin 100 ps ahead of those registers (the plan, section Macro
        clocks).
-     - The tree stage's macro clock report; sign-off hold in capture and func.
+     - The tree stage's macro clock report; sign-off hold in capture and func. On ``route-21``
+       no macro read path misses hold in any mode or corner (run record Whole sign-off of
+       route-21).
    * - 22
      - A clock sink far from the rest of its leaf net, on a leaf net routed from M2, misses the
        60 ps clock slew limit at TT (17 pins on ``route-19``, worst 140.5 ps). Distance from the
@@ -176,7 +180,10 @@ sign-off items by their check.
      - The global-route stage reads every clock pin's slew at TT on its own parasitics and gives
        the sinks over 50 ps a buffer of their own, and the tree and global-route stages report
        the pins over the limit.
-     - The global-route stage's clock sink report; sign-off's clock slew check.
+     - The global-route stage's clock sink report; sign-off's clock slew check. On
+       ``route-21`` 5 pins are over, worst 62.7 ps, which that report read at most 59.7 ps; and a
+       port register among the buffered sinks broke the port skew (56.0 ps against 52.1), so
+       the buffering must leave port registers out. Both open.
    * - 23
      - An ECO on the routed block legalized 2,817 new cells, removed the wiring of 2,739 nets,
        and its detailed route then worked through the whole die at full-route memory and
@@ -229,4 +236,17 @@ sign-off items by their check.
      - The chains stand by each gate. The gates' clock pins are covered by the clock slew
        reports of the tree and global-route stages.
      - The global-route stage's clock sink report; detailed-route violations in the channels.
+   * - 31
+     - A functional path whose last stages cross from one stripe to another is also a capture
+       path between two scan clocks, so the flow's 80 ps of hold uncertainty there asks for hold
+       buffers on it. Where a clock gate's tree makes the capture clock early in functional mode,
+       those buffers break setup: on ``route-21`` 93 endpoints miss setup at SS by up to 51.7 ps,
+       the worst with five hold buffers (about 115 ps) and 124 ps of skew against it, while the
+       global-route view read +0.1 ps.
+     - serious
+     - Open. Candidates, none run: lower the flow's extra uncertainty to what the correlation on
+       ``route-21`` supports (its 5th percentile is 6 to 11 ps), balance the fetch gates' trees
+       to their phase, and remove hold buffers on setup-critical paths in the ECO where the
+       extracted hold slack allows.
+     - Sign-off setup in func and bist at SS (run record Whole sign-off of route-21).
 

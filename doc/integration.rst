@@ -8,11 +8,13 @@ the clocks, resets, register port and test pins on the west edge. Ports and regi
 given in the Triglav-BFD interface, and every timing exception in the Triglav-BFD timing
 constraints. This page gives what you need to place the block in a system on chip.
 
-The block is not signed off. Its newest complete database is run ``route-19``, whose whole
-sign-off (run ``signoff-19``, run record Whole sign-off of route-19) ends ``SIGNOFF OPEN`` in
-both power variants: 26 checks pass and slack, clocks and electrical stay open. Every figure
-below is from ``route-19`` and ``signoff-19`` unless its row names another run, and figures that
-rest on the macro model's typical-only view are marked as estimates.
+The block is not signed off. Its newest complete database is run ``route-21``, whose whole
+sign-off (run ``signoff-21``, run record Whole sign-off of route-21) ends ``SIGNOFF OPEN`` in
+both power variants: 26 checks pass and slack, clocks and electrical stay open. Its misses are in
+the table Known misses. The other figures on this page are still those of the database before
+it, ``route-19`` and its sign-off ``signoff-19``, unless a row names another run; they have not
+been read again on ``route-21``. Figures that rest on the macro model's typical-only view are
+marked as estimates.
 
 Clocks
 ------
@@ -186,7 +188,8 @@ What you deliver on the four scan clock pins:
   different pins in place of the 8 ps of one pin. They therefore assume that your four pins rise
   within 50 ps of each other whenever more than one is pulsed.
 
-Do not rely on that 50 ps. On ``route-19`` capture misses hold by up to 25.3 ps at FF on 582
+Do not rely on that 50 ps. On ``route-21`` capture hold misses only at one scan input, by 2.0 ps
+at FF, which shift reaches too. On ``route-19`` capture missed hold by up to 25.3 ps at FF on 582
 endpoints, 6.1 ps at TT on 64 and 20.0 ps at SS on 488 (macro read data, since on that route the
 macros take ``scan_clk0`` in test mode and most of their read registers another scan clock). Of
 these, 527 at FF, 63 at TT and 487 at SS lie between two different scan clocks. The worst of them
@@ -307,7 +310,7 @@ and merge its layout into the GDS before DRC and LVS.
 Known misses
 ------------
 
-These are the open rows of the sign-off's pending list, all on ``route-19``.
+These are the open rows of the sign-off's pending list, all on ``route-21`` (run ``signoff-21``).
 
 .. list-table::
    :header-rows: 1
@@ -316,27 +319,28 @@ These are the open rows of the sign-off's pending list, all on ``route-19``.
      - Figure
      - Where
    * - Setup at SS, func and bist
-     - -5.6 ps, one endpoint
-     - ``u_memory_bist/polarity_tag_q[1]`` into ``u_memory_bist/mismatch_q[0]``
-   * - Hold in capture
-     - -25.3 ps at FF (582), -6.1 ps at TT (64), -20.0 ps at SS (488)
-     - see Test mode and SRAM macro model
-   * - Hold in shift
-     - -9.5 ps at FF, -1.5 ps at TT, -1.3 ps at SS, one endpoint each
-     - see Hold at the FF corner
+     - -51.7 ps, 93 endpoints in func, 92 in bist
+     - ``g_lane[0].u_lane/next_turn[1]`` into ``g_lane[0].u_lane/fetched_column[120]`` and other
+       decode-lane paths that carry hold buffers for capture mode
+   * - Hold at FF, func and bist
+     - -0.3 ps, one endpoint
+     - the input ``rpt_data[21]`` into ``u_report_ingest/first_snr_q[21]``
+   * - Hold at FF, shift and capture
+     - -2.0 ps, one endpoint
+     - the scan input of ``g_lane[0].u_lane/r_sin[41]``; see Hold at the FF corner
    * - Clock slew at TT, every mode
-     - 17 clock pins over 60 ps, worst 140.5 ps
-     - ``u_interpolator/snr_1_q[101]``, a leaf load 42 um from the rest of its net
-   * - Signal slew at SS, every mode
-     - 3 pins over 0.32 ns, worst 0.3222 ns
-     - ``_144317_/A2``
-   * - Port buffers
-     - ``scan_in[3]`` meets its first scan flop with no buffer
-     - buffered at scan stitching since commit f115ac8, not yet routed
+     - 5 clock pins over 60 ps, worst 62.7 ps
+     - an alignment ``aligned_rows[40]`` register
+   * - Port skew, ``core_clk``
+     - 2 of 472 port registers over 52.1 ps from the mean, worst 56.0 ps
+     - ``u_interpolator/out_valid_q``, a clock sink with a buffer of its own
+   * - Signal slew, every mode
+     - 78 pins over 0.32 ns at SS (27 at TT and FF), worst 0.4531 ns
+     - ``hold24286/A``, a load 45 um from its driver
 
-The timing ECO on ``route-19`` (run ``eco-19``) repaired setup to +1.9 ps and hold to its 10 ps
-margin on its own view and buffered ``scan_in[3]``, but its detailed route did not finish, so
-none of it is signed off.
+Hold at TT and SS is met in every mode, and every port has its buffer. The timing ECO stage has
+not run on ``route-21``; its run on ``route-19`` (run ``eco-19``) did not finish its detailed
+route, so none of it is signed off.
 
 Hand-off views
 --------------
