@@ -86,12 +86,12 @@ own-layout_check:
 
 # The description carries the shift power and BIST figures of the committed
 # runs/signoff.csv, which a recorded sign-off rewrites before the own checks run,
-# so the check reads the committed copy.
+# so the check reads the committed copy, under the name that the description gives it.
 own-scan_description:
 	python3 scripts/gen_scan_description.py --self-test
 	mkdir -p build/scan
 	git show HEAD:runs/signoff.csv > build/scan/committed_signoff.csv
-	python3 scripts/gen_scan_description.py --odb $(FINAL_RESULTS)/6_final.odb --check --figures build/scan/committed_signoff.csv
+	python3 scripts/gen_scan_description.py --odb $(FINAL_RESULTS)/6_final.odb --check --figures build/scan/committed_signoff.csv --figures-label runs/signoff.csv
 
 # Chain and stagger description for the test controller, from the final database
 scan-description: $(FINAL_RESULTS)/6_final.gds

@@ -306,7 +306,7 @@ def memory_bist(registers, figures, source, core_clk, reg_clk):
 
 
 # Description
-def describe(facts, constraints, database, rtl=RTL, figures=FIGURES):
+def describe(facts, constraints, database, rtl=RTL, figures=FIGURES, figures_label=None):
     chains, problems, stray = layout.trace_chains(facts)
     if problems or stray:
         raise ValueError(f"the chains do not trace: {problems[:3]}, {len(stray)} flops in no chain")
@@ -360,7 +360,7 @@ def describe(facts, constraints, database, rtl=RTL, figures=FIGURES):
     missing = [clock for clock in ("core_clk", "reg_clk") if clock not in functional]
     if missing:
         raise ValueError(f"func.sdc defines no {missing}")
-    source = shown_path(figures)
+    source = figures_label or shown_path(figures)
     recorded = read_figures(figures)
     return {
         "database": database,
@@ -623,7 +623,7 @@ def write_flops(path, header, content, chains):
     write_json(path, header, listing)
 
 
-def generate(odb, constraints, out_dir, flops=None, rtl=RTL, figures=FIGURES):
+def generate(odb, constraints, out_dir, flops=None, rtl=RTL, figures=FIGURES, figures_label=None):
     # Keep build/ in the path, which is a link out of the work tree
     odb = pathlib.Path(os.path.abspath(odb))
     if not odb.is_file():
@@ -637,7 +637,7 @@ def generate(odb, constraints, out_dir, flops=None, rtl=RTL, figures=FIGURES):
     print(f"gen_scan_description: reading {shown}", flush=True)
     with tempfile.TemporaryDirectory(prefix="gen_scan_description.") as work:
         facts = floorplan.run_dump(odb, work, layout.__file__)
-    content, chains = describe(facts, constraints, odb.name, rtl, figures)
+    content, chains = describe(facts, constraints, odb.name, rtl, figures, figures_label)
 
     out_dir.mkdir(parents=True, exist_ok=True)
     write_json(out_dir / JSON_NAME, header, content)
@@ -789,6 +789,7 @@ def main():
     parser.add_argument("--constraints", default=str(ROOT / "constraints"))
     parser.add_argument("--rtl", default=str(RTL), help="RTL folder, for the register map")
     parser.add_argument("--figures", default=str(FIGURES), help="sign-off figures, for the shift power and BIST run")
+    parser.add_argument("--figures-label", help="name of the figures file in the description, when --figures reads a copy of it")
     parser.add_argument("--out", default=str(OUT_DIR))
     parser.add_argument("--flops", default=str(FLOP_LIST), help="flop list in shift order (not committed)")
     parser.add_argument("--check", action="store_true", help="fail if the committed files are stale")
@@ -806,12 +807,14 @@ def main():
 
     try:
         if not args.check:
-            generate(args.odb, args.constraints, pathlib.Path(args.out), args.flops, args.rtl, args.figures)
+            generate(args.odb, args.constraints, pathlib.Path(args.out), args.flops, args.rtl, args.figures,
+                     args.figures_label)
             print(f"gen_scan_description: wrote {args.out}/{JSON_NAME} and {RST_NAME}")
             return 0
 
         with tempfile.TemporaryDirectory(prefix="gen_scan_description.") as work:
-            generate(args.odb, args.constraints, pathlib.Path(work), rtl=args.rtl, figures=args.figures)
+            generate(args.odb, args.constraints, pathlib.Path(work), rtl=args.rtl, figures=args.figures,
+                     figures_label=args.figures_label)
             stale = stale_files(pathlib.Path(args.out), pathlib.Path(work))
     except (RuntimeError, subprocess.TimeoutExpired, OSError, KeyError, ValueError, tkinter.TclError) as error:
         print(f"FAIL  gen_scan_description: {error}")
