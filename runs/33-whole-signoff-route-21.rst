@@ -118,9 +118,23 @@ and 43.7 mW (42.1) in shift.
 Own checks
 ----------
 
-``make signoff`` ran the own checks after the two variants. The layout check passed: 16 chains
-of 1,629 to 1,630 flops, SLVT 4.2% of the standard cells, hold buffers 6.08% of the cell area
-(20,633), utilization 54.4%. The scan description check failed, as it must on a new database:
-``doc/scan`` still described ``route-19``'s chains. The description was regenerated from this
-database and committed with this run's ``runs/signoff.csv`` (commit 601cbf4), and the check run
-again on it (section Own checks after the new description below).
+``make signoff`` ran the own checks after the two variants:
+
+- layout check: passed. 16 chains of 1,629 to 1,630 flops (26,068 scan flops), 25.0% of them on
+  each phase, SLVT 4.2% of the standard cells, hold buffers 6.08% of the cell area (20,633),
+  utilization 54.4%, core 328.64 x 218.97 um (1.501:1).
+- scan description: failed, as it must on a new database, since ``doc/scan`` still described
+  ``route-19``'s chains (1,621 to 1,622 flops). The description was regenerated from this
+  database and committed with this run's ``runs/signoff.csv`` (commit 601cbf4). The check then
+  failed again on the name of the figures file alone: it reads HEAD's copy of the record from
+  ``build/scan``, and the description names the file it read. Commit c58df5f gives the check the
+  record's own name, and ``make own-scan_description`` then passed on this database.
+- scan shift simulation: passed, 16 chains shifted on the final netlist (Verilator build 27
+  minutes, simulation 3 minutes); its self-test failed as it must.
+- four-state reset simulation: passed, all 21 control outputs known after reset, and ``reg_irq``
+  known with IRQ_ENABLE written (EVENTS 00000000); its self-test failed as it must.
+
+Not done
+--------
+
+The timing ECO on this database. Release 1.0 is not cut from it, since closure has not ended.

@@ -68,7 +68,7 @@ section Status of earlier routes.
 | Static IR drop | 2.4% func, 3% shift | func 1.00% on VDD and 1.07% on VSS; shift 0.51% and 0.53% (static, at the 192 points of the power sources) | `signoff-21` (both variants), flow of 8d508dd |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `signoff-21` (both variants), flow of 8d508dd |
 | Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | open: 5 clock pins over 60 ps at TT in every mode, worst 62.7 ps at an alignment `aligned_rows[40]` register (17, worst 140.5 ps, on `route-19`); port skew over on 2 of 472 `core_clk` port registers, worst `u_interpolator/out_valid_q` at 56.0 ps from the mean (limit 52.1), a sink that global route buffered | `signoff-21` (both variants), flow of 8d508dd; `route-19` whole sign-off, 7b308b3 |
-| No control output unknown after reset (four-state simulation) | all 21 known | all 21 known after reset, and `reg_irq` known with IRQ_ENABLE written (EVENTS 00000000); on `route-17` `reg_irq` stayed unknown | `route-19` own checks, 7b308b3; `route-17`, e21099f |
+| No control output unknown after reset (four-state simulation) | all 21 known | all 21 known after reset, and `reg_irq` known with IRQ_ENABLE written (EVENTS 00000000); on `route-17` `reg_irq` stayed unknown | `signoff-21` own checks, flow of 8d508dd; `route-17`, e21099f |
 | Signal slew and port buffers | within the library limits; a buffer at every port | slew open: 78 pins over the 0.32 ns limit at SS, 27 at TT and FF, worst 0.4531 ns at `hold24286/A` (3 pins on `route-19`); port buffers met, all 16 `scan_in` ports buffered | `signoff-21` (both variants), flow of 8d508dd; `route-19` whole sign-off, 7b308b3 |
 
 ## Using the repository
