@@ -172,6 +172,14 @@ and a 247 ps slew at its pin at SS), where the model's clock-to-output is up to 
 optimistic for setup at integration, pessimistic for hold. Integration should keep that much
 margin on those outputs, or the output buffers should move to their pins.
 
+On ``route-21`` (``make handoff HANDOFF_JOBS=4`` on the database of run ``signoff-21``, flow of
+commit 8d508dd) the comparison covered 505 input and 723 output path ends a corner in each
+direction. The largest difference is 16.67 ps at FF, ``reg_ack``'s hold in shift, and the largest
+optimistic one 16.05 ps at FF on ``reg_ack``'s clock-to-output (SS: 12.42 and 10.39 ps; TT: 14.90
+and 13.71 ps). On inputs the model is at most 7.65 ps pessimistic for setup and 7.31 ps
+optimistic for hold, both at SS on ``reg_addr[5]``. The view check passed. The target took about
+21.5 minutes with four timing sessions side by side, beside the own checks and a CI run.
+
 SPEF
 ~~~~
 
