@@ -5,6 +5,7 @@ module decode_path #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 check_enable,   // enables the design assertions; no logic reads it
   input  logic                 test_mode,
 
   // report buffer
@@ -137,6 +138,7 @@ module decode_path #(
   phase_align u_align (
     .clk           (clk),
     .reset         (reset),
+    .check_enable  (check_enable),
     .test_mode     (test_mode),
     .load          (align_load),
     .load_col      (align_load_col),

@@ -3,6 +3,7 @@
 module matrix_store (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     check_enable,   // enables the design assertions; no logic reads it
   input  logic                     scan_enable,
 
   // phase alignment and scheduler
@@ -103,6 +104,7 @@ module matrix_store (
   sram_256x128 u_ram_0 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[0]),
     .we          (macro_we[0]),
@@ -118,6 +120,7 @@ module matrix_store (
   sram_256x128 u_ram_1 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[1]),
     .we          (macro_we[1]),
@@ -133,6 +136,7 @@ module matrix_store (
   sram_256x128 u_ram_2 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[2]),
     .we          (macro_we[2]),
@@ -148,6 +152,7 @@ module matrix_store (
   sram_256x128 u_ram_3 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[3]),
     .we          (macro_we[3]),
@@ -163,6 +168,7 @@ module matrix_store (
   sram_256x128 u_ram_4 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[4]),
     .we          (macro_we[4]),
@@ -178,6 +184,7 @@ module matrix_store (
   sram_256x128 u_ram_5 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[5]),
     .we          (macro_we[5]),
@@ -204,7 +211,7 @@ module matrix_store (
 
   // Check the ring bounds
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable && !reset) begin
       assert (!(store_wr_en && free_q == 10'd0));
       assert (wdata_select_q == {6{store_wr_en}});
       assert (!(store_release && !store_wr_en && free_q == SLOTS));

@@ -3,6 +3,7 @@
 module phase_align (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,   // enables the design assertions; no logic reads it
   input  logic         test_mode,
 
   // columns from the retire path, with the column to be loaded next
@@ -648,7 +649,7 @@ module phase_align (
   // A column must not enter before the same column of the group before has been written back,
   // nor right after another column
   always_ff @(posedge clk) begin
-    if (!reset && in_valid) begin
+    if (check_enable && !reset && in_valid) begin
       assert (!pending[in_col]);
       assert (!in_second);
     end

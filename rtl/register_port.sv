@@ -15,6 +15,7 @@ module register_port (
   // core clock domain
   input  logic                 core_clk,
   input  logic                 core_reset,
+  input  logic                 check_enable,   // enables the design assertions; no logic reads it
   output logic                 start_pulse,
   output triglav_pkg::format_t start_format,
   output logic                 bist_pulse,
@@ -73,21 +74,43 @@ module register_port (
   end
 
   // Turn each event pulse into a toggle
-  // The core reset clears the toggles, so that they are known after reset. A toggle that falls
-  // in the reset changes one core_clk cycle after the core reset rises, and crosses through a
-  // synchronizer like the one of the core reset, so the register side sees CORE_RESET in the
-  // same reg_clk cycle or earlier and ignores the change (see "Detect event toggles").
+  // The register port reset clears the toggles, so that they are known after reset, and the core
+  // reset leaves them, so that it can never raise an event on its own. The register port reset
+  // reaches the toggles through a synchronizer from the register side's own reset, so a toggle
+  // changes only while the register side is already in reset, which holds EVENTS clear. The reset
+  // lasts 8 reg_clk and 4 core_clk cycles, longer than the synchronizer and the crossing take.
   logic [4:0] core_event;
   logic [4:0] event_toggle_q;
+  logic       event_reset;
 
   assign core_event = {evt_bist_refused, evt_bist_done, evt_start_refused, evt_report_dropped,
                        evt_report_done};
 
+  sync_bit u_event_reset_sync (
+    .clk (core_clk),
+    .d   (reg_reset),
+    .q   (event_reset)
+  );
+
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (event_reset) begin
       event_toggle_q <= '0;
     end else begin
       event_toggle_q <= event_toggle_q ^ core_event;
+    end
+  end
+
+  // Check that the toggles change only with an event or the register port reset
+  logic [4:0] event_toggle_last_q;
+  logic [4:0] core_event_last_q;
+  logic       event_reset_last_q;
+
+  always_ff @(posedge core_clk) begin
+    event_toggle_last_q <= event_toggle_q;
+    core_event_last_q   <= core_event;
+    event_reset_last_q  <= event_reset;
+    if (check_enable && !event_reset_last_q) begin
+      assert (event_toggle_q == (event_toggle_last_q ^ core_event_last_q));
     end
   end
 
@@ -170,8 +193,7 @@ module register_port (
     event_toggle_seen_q <= event_toggle;
   end
 
-  // A change seen while the core is in reset is the core reset clearing a toggle, not an event:
-  // the core raises no event in reset, and the register port keeps its events.
+  // A change seen while the core is in reset is ignored, since the core raises no event in reset.
   assign core_event_seen = (event_toggle ^ event_toggle_seen_q) & {5{~core_in_reset}};
 
   // Acknowledge each request in the cycle after it is seen

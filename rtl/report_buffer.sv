@@ -3,6 +3,7 @@
 module report_buffer (
   input  logic                     clk,
   input  logic                     reset,
+  input  logic                     check_enable,   // enables the design assertions; no logic reads it
   input  logic                     scan_enable,
 
   // ingest
@@ -208,6 +209,7 @@ module report_buffer (
   sram_256x128 u_ram_0 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[0]),
     .we          (macro_we[0]),
@@ -223,6 +225,7 @@ module report_buffer (
   sram_256x128 u_ram_1 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[1]),
     .we          (macro_we[1]),
@@ -238,6 +241,7 @@ module report_buffer (
   sram_256x128 u_ram_2 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[2]),
     .we          (macro_we[2]),
@@ -253,6 +257,7 @@ module report_buffer (
   sram_256x128 u_ram_3 (
     .clk         (clk),
     .reset       (reset),
+    .check_enable (check_enable),
     .scan_enable (scan_enable),
     .ce          (macro_ce[3]),
     .we          (macro_we[3]),
@@ -283,7 +288,7 @@ module report_buffer (
 
   // Check that no reader meets the bank being filled
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable && !reset) begin
       assert ((fill_hit & (dq_hit | snr_hit)) == 4'b0000);
       assert (!(fill_wr_en && state_q[fill_ptr_q] != FILLING));
       assert (!(dq_rd_en && (state_q[dq_rd_bank] == FREE || state_q[dq_rd_bank] == FILLING)));

@@ -3,6 +3,7 @@
 module report_ingest (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 check_enable,   // enables the design assertions; no logic reads it
   input  logic                 bist_running,
 
   // report stream
@@ -268,7 +269,7 @@ module report_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable && !reset) begin
       assert (!(fill_start_q && !bank_free));
       assert (!((write_q || fill_done_q || fill_drop_q) && fill_bank != claimed_bank_q));
     end

@@ -3,6 +3,7 @@
 module sram_256x128 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         check_enable,   // enables the design assertions; no logic reads it
   input  logic         scan_enable,
   input  logic         ce,
   input  logic         we,
@@ -65,7 +66,7 @@ module sram_256x128 (
 
   // Check that the functional port is idle while the BIST runs
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (check_enable && !reset) begin
       assert (!(bist_select && ce));
     end
   end

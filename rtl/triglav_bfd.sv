@@ -111,6 +111,24 @@ module triglav_bfd #(
     .reset (reg_reset)
   );
 
+  // Enable the design assertions
+  // They state functional invariants, which hold only from a core reset in functional mode:
+  // test mode clocks the functional logic on the scan clocks. So they are off while test_mode is
+  // high and until the core reset after it has acted. Only assertions read this, and synthesis,
+  // which drops assertions, removes it.
+  logic check_enable;
+  logic check_enable_q;
+
+  always_ff @(posedge core_clock) begin
+    if (test_mode) begin
+      check_enable_q <= 1'b0;
+    end else if (core_reset) begin
+      check_enable_q <= 1'b1;
+    end
+  end
+
+  assign check_enable = check_enable_q & ~test_mode;
+
   // Ingest
   logic         start_pulse;
   format_t      start_format;
@@ -132,6 +150,7 @@ module triglav_bfd #(
   report_ingest u_report_ingest (
     .clk                (core_clock),
     .reset              (core_reset),
+    .check_enable       (check_enable),
     .bist_running       (bist_running),
     .rpt_data           (rpt_data),
     .rpt_valid          (rpt_valid),
@@ -187,6 +206,7 @@ module triglav_bfd #(
   report_buffer u_report_buffer (
     .clk          (core_clock),
     .reset        (core_reset),
+    .check_enable (check_enable),
     .scan_enable  (scan_enable),
     .fill_bank    (fill_bank),
     .bank_free    (bank_free),
@@ -237,6 +257,7 @@ module triglav_bfd #(
   ) u_decode_path (
     .clk           (core_clock),
     .reset         (core_reset),
+    .check_enable  (check_enable),
     .test_mode     (test_mode),
     .job_valid     (job_valid),
     .job_bank      (job_bank),
@@ -266,6 +287,7 @@ module triglav_bfd #(
   matrix_store u_matrix_store (
     .clk            (core_clock),
     .reset          (core_reset),
+    .check_enable   (check_enable),
     .scan_enable    (scan_enable),
     .store_free     (store_free),
     .store_wr_en      (store_wr_en),
@@ -293,6 +315,7 @@ module triglav_bfd #(
   interpolator u_interpolator (
     .clk             (core_clock),
     .reset           (core_reset),
+    .check_enable    (check_enable),
     .test_mode       (test_mode),
     .bist_running    (bist_running),
     .out_valid       (out_valid),
@@ -374,6 +397,8 @@ module triglav_bfd #(
   end
 
   // Register port
+  // STATUS.OUTPUT_BUSY is high while the matrix store holds groups or the interpolator holds or
+  // sends a report's groups, so the block never reads idle between two reports.
   register_port u_register_port (
     .reg_clk            (reg_clock),
     .reg_reset          (reg_reset),
@@ -386,6 +411,7 @@ module triglav_bfd #(
     .reg_irq            (reg_irq),
     .core_clk           (core_clock),
     .core_reset         (core_reset),
+    .check_enable       (check_enable),
     .start_pulse        (start_pulse),
     .start_format       (start_format),
     .bist_pulse         (bist_pulse),
@@ -396,7 +422,7 @@ module triglav_bfd #(
     .evt_bist_refused   (bist_refused),
     .ingest_armed       (ingest_armed),
     .decode_busy        (decode_busy | (|bank_full)),
-    .output_busy        (output_busy),
+    .output_busy        (output_busy | ~store_empty),
     .bist_running       (bist_running),
     .reports_done       (reports_done_q),
     .reports_dropped    (reports_dropped_q),
