@@ -46,9 +46,10 @@ drives 10 fF.
      - 150 / 8
      - shift, capture
 
-``core_clk`` and ``reg_clk`` are asynchronous to each other. Every path between them ends on a
-two-flop synchronizer or on data held across a handshake, so you need no phase relation between
-them. The four scan clocks are one related group. In test mode a clock multiplexer at the root of
+``core_clk`` and ``reg_clk`` are asynchronous to each other and may have any phase, because every
+path between them ends on a two-flop synchronizer or on data held across a handshake. They may
+also run slower than 960 MHz and 250 MHz, and latencies given in cycles hold at the rated clocks
+only. The four scan clocks are one related group. In test mode a clock multiplexer at the root of
 each of the four core clock trees selects its scan clock, and the register clock tree takes
 ``scan_clk0``. The multiplexers are AO22 gates with a static select, so ``test_mode`` may change
 only while the functional and the scan clocks are all low.
@@ -161,7 +162,8 @@ alone, and you may apply them in either order or together.
      - within four ``reg_clk`` cycles of each edge of the pin
 
 The 40 ns covers the register port reset, which must also bring the START and BIST handshakes
-through the core to idle (36.1 ns, Triglav-BFD plan, section Resets). No port accepts a transfer
+through the core to idle (36.1 ns, Triglav-BFD plan, section Resets). With a slower clock each
+reset must also last 8 cycles of its own clock and 4 of the other. No port accepts a transfer
 before the fourth edge of its clock after its reset pin rises. At power-up and after test mode
 apply both. Sign-off bounds each reset to its synchronizer by 1041.6 ps, so you need
 no timing relation between the reset edge and the clock.

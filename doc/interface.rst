@@ -162,9 +162,9 @@ Report stream
 
 A beat is transferred in every ``core_clk`` cycle in which ``rpt_valid`` and ``rpt_ready`` are
 both high. ``rpt_data`` and ``rpt_last`` must be held while ``rpt_valid`` is high and
-``rpt_ready`` is low. ``rpt_ready`` is high only while ingest is armed by START and a report bank
-is free, and while a malformed report is being discarded (see below). It is low while the core
-is in reset or in memory BIST.
+``rpt_ready`` is low. ``rpt_valid`` may fall before its beat is taken. ``rpt_ready`` is high
+only while ingest is armed by START and a report bank is free, and while a malformed report is
+being discarded (see below). It is low while the core is in reset or in memory BIST.
 
 Report format
 ~~~~~~~~~~~~~
@@ -250,9 +250,8 @@ Ingest closes a report at the beat that carries ``rpt_last``. If that beat is no
 the report is malformed. A report whose ``rpt_last`` comes early is closed at once. A report
 that reaches beat E - 1 without ``rpt_last`` keeps ``rpt_ready`` high, and later beats are
 accepted and discarded up to and including the one with ``rpt_last``. In both cases the report
-is not decoded and produces no output, its bank is freed, REPORT_DROPPED is raised, and
-REPORTS_DROPPED counts it. Ingest is disarmed after every report, good or malformed, so each
-report needs its own START.
+is not decoded and produces no output, its bank is freed, and REPORTS_DROPPED counts it. Ingest
+is disarmed after every report, good or malformed, so each report needs its own START.
 
 Matrix stream
 -------------
@@ -260,7 +259,9 @@ Matrix stream
 The output is a sequence of tones, each a 4 x 4 matrix of 12-bit complex elements. A beat is
 transferred in every cycle in which ``mtx_valid`` and ``mtx_ready`` are both high. While
 ``mtx_valid`` is high and ``mtx_ready`` is low, every output holds its value. With
-``mtx_ready`` held high, the block gives two tones every three cycles.
+``mtx_ready`` held high and the groups stored, the block gives two tones every three cycles. It
+idles one cycle before the first tone of each later segment of a report, and 15 cycles between
+two reports.
 
 A tone is 384 bits. Element (row r, column c), with r and c from 0 to 3, is element
 e = 4c + r, and occupies bits 24e to 24e + 23: the in-phase part in bits 24e to 24e + 11 and
@@ -301,8 +302,8 @@ sum of GROUPS over the segments before it.
 
 Within segment k, group G_k + j has feedback tone f_k + j x Ng, where f_k is the segment's
 feedback FIRST_TONE. Its data tones run from the data FIRST_TONE to LAST_TONE of the segment,
-every tone included, and are sent in that order, segment 0 first. A data tone t is given the
-matrix
+every tone included, and are sent in that order, segment 0 first. Tones are 13-bit two's
+complement, and LAST_TONE >= FIRST_TONE compares them signed. A data tone t is given the matrix
 
 * of group G_k if t <= f_k,
 * of group G_k + n_k - 1 if t >= f_k + (n_k - 1) x Ng,
@@ -310,7 +311,8 @@ matrix
   j = floor((t - f_k) / Ng), as the plan's Arithmetic section gives.
 
 The tone's group, whose delta SNR goes out with it, is G_k, G_k + n_k - 1 or G_k + j in the
-three cases.
+three cases. Groups after the last one that a data tone reads are still decoded after the
+report's last beat, at the decoding rate, and DECODE_BUSY stays set meanwhile.
 
 Register port
 -------------
@@ -420,34 +422,41 @@ three ``reg_clk`` cycles.
      - BIST_RUNNING
      - the memory BIST is running
 
-REPORT_COUNT, BIST_RESULT and AVG_SNR are snapshots of core registers. The register port takes a
-new snapshot continuously, about every 10 ``reg_clk`` cycles, and a read returns the latest one,
-never a mix of two. REPORTS_DONE counts reports whose last beat has been sent, and both counts
+REPORT_COUNT, BIST_RESULT and AVG_SNR are snapshots of core registers. The register port takes
+new snapshots continuously, and a read returns the latest one, never a mix of two. REPORTS_DONE
+counts reports whose last beat has been sent, and both counts
 wrap at 65,536. AVG_SNR is that of the last report received intact, with zero for streams above its Nc. A dropped report leaves it unchanged. FAIL_MAP bit i is set when
 macro i failed the BIST: bits 0 to 3 are the report buffer's macros 0 to 3, bits 4 to 9 the
 matrix store's macros 0 to 5. DONE is set at the end of a BIST run and FAIL when any FAIL_MAP
 bit is set. A BIST start clears all three.
 
-An EVENTS bit is set by its event and cleared by writing 1 to it. A write that sets and an event
-in the same cycle leave the bit set. ``reg_irq`` is high while any bit of EVENTS AND IRQ_ENABLE
-is set, from the cycle after the bit is set.
+An EVENTS bit is set by its event and cleared by writing 1 to it. REPORT_DONE is raised when a
+report's last beat has been sent, and REPORT_DROPPED when a malformed report is closed. A write
+that clears a bit and its event in the same cycle leave the bit set. ``reg_irq`` is high while any
+bit of EVENTS AND IRQ_ENABLE is set, from the cycle after the bit is set.
+
+At the rated clocks an event of the core is set in EVENTS within 8 ``core_clk`` and 4 ``reg_clk``
+cycles of its cause at the ports, START_PENDING and BIST_PENDING clear within 16 ``reg_clk``
+cycles of the write unless a core reset meets the handshake, and a snapshot is at most 13
+``reg_clk`` cycles old when it is read.
 
 START
 ~~~~~
 
-A write of 1 to CONTROL.START first checks the format registers in the register clock. The
+A write of 1 to CONTROL.START checks the format registers in the register clock. The
 format is valid when NC is 1 to 4, GROUPS is 1 to 512, the GROUPS of the segments add up to
 GROUPS, every segment with GROUPS above zero has LAST_TONE >= FIRST_TONE in its data register,
-and the data tones of those segments add up to an even number. An invalid format raises
-FORMAT_ERROR and nothing else happens.
+and the data tones of those segments add up to an even number.
 
 A valid START copies the format into a held register, sets STATUS.START_PENDING, and passes the
 request to the core by a four-phase handshake. The core takes the request when ingest is
 disarmed and no BIST is running: it captures the held format and arms ingest. Otherwise it
 refuses the request and START_REFUSED is raised. START_PENDING clears once the handshake is
 complete. A START written while START_PENDING is set, or while STATUS.CORE_RESET is set, is
-refused at once with START_REFUSED. FORMAT and segment registers may be rewritten as soon as the
-START has been written, because the held copy is what the core captures.
+refused at once with START_REFUSED. The format is checked first, so an invalid format raises
+FORMAT_ERROR alone, even while START_PENDING or CORE_RESET is set. FORMAT and segment registers
+may be rewritten as soon as the START has been written, because the held copy is what the core
+captures.
 
 The format that a report is decoded with is the one captured at its START. Software can send
 the next START as soon as STATUS.INGEST_ARMED falls, while earlier reports are still decoding.
@@ -497,6 +506,9 @@ Requests that meet
      - Refused with BIST_REFUSED; the report continues.
    * - START while ingest is armed
      - Refused with START_REFUSED; the armed format stays.
+   * - START and BIST_START in one write
+     - When either alone would be taken, one of them is taken and the other is refused with its
+       event. Which one is taken is not defined.
    * - START or BIST_START while the core is in reset
      - Refused with START_REFUSED or BIST_REFUSED. A request already passed to the core when
        its reset begins is dropped, raises the same event, and is never taken after the reset.
@@ -508,8 +520,11 @@ Both resets are asynchronous active-low inputs. Each is synchronized in its own 
 each clears its own domain alone. Each must be held low for at least 40 ns. That covers the
 two-flop synchronizer, the reset pipeline and the clock-gate latch of its own domain, and one
 full handshake round trip through the other domain's synchronizers, so that both handshakes
-between the domains are idle when the reset ends. The logic enters reset within four cycles of
-its own clock after the pin falls, and leaves it within four cycles after the pin rises. Every
+between the domains are idle when the reset ends. ``core_clk`` and ``reg_clk`` may have any
+phase, and may run slower than 960 MHz and 250 MHz. With a slower clock each reset must also
+last 8 cycles of its own clock and 4 of the other, and latencies given in cycles hold at the
+rated clocks only. The logic enters reset within four cycles of its own clock after the pin
+falls, and leaves it within four cycles after the pin rises. Every
 statement below about outputs in reset holds from the fourth edge after the pin falls, and no
 port accepts a transfer before the fourth edge after the pin rises.
 
@@ -530,8 +545,9 @@ Register port reset
 
 While the register port is in reset, ``reg_ack`` and ``reg_irq`` are low. The reset clears
 FORMAT, the segment registers, EVENTS and IRQ_ENABLE, and drops any START or BIST request that
-the core has not taken. The core carries on with what it holds: a report that is armed,
-received, decoding or being output completes, and its events are lost if they fall in the
+the core has not taken. REPORT_COUNT, BIST_RESULT and AVG_SNR read zero until the first snapshot
+after the reset. The core carries on with what it holds: a report that is armed, received,
+decoding or being output completes, and its events are lost if they fall in the
 reset. The held format copy has no reset, so the core captures either the whole format of a
 START in flight or none of it.
 
