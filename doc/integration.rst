@@ -205,10 +205,12 @@ does not use.
 Power and IR drop
 -----------------
 
-The M8 and M9 mesh under the bumps has straps 1.6 um wide on a 10 um pitch, VDD straps on
-multiples of 10 um in die coordinates and VSS straps 5 um later. Sign-off feeds each rail where
-its 16 um square bump pads land on the M9 straps of that rail, eight feed points a pad (two straps
-of four points), 192 a rail. The IR figures below hold only for this bump pattern.
+The bumps form one array on a 50 um pitch over the whole block, with VDD and VSS alternating in
+both directions, so every neighbour of a bump is on the other rail. The M8 and M9 mesh under them
+has straps 1.6 um wide on a 10 um pitch, VDD straps on multiples of 10 um in die coordinates and
+VSS straps 5 um later. Sign-off feeds each rail where its 16 um square bump pads land on the M9
+straps of that rail, four feed points a strap. A VDD pad covers two VDD straps and a VSS pad one
+VSS strap, which gives 96 VDD and 48 VSS feed points.
 
 .. list-table::
    :header-rows: 1
@@ -217,16 +219,17 @@ of four points), 192 a rail. The IR figures below hold only for this bump patter
      - Bump centres (um, die coordinates)
      - Bumps
    * - VDD
-     - x = 25 to 275, y = 25 to 175, both on a 50 um pitch
-     - 24
+     - x = 25 + 50i, y = 25 + 50j, i from 0 to 5 and j from 0 to 3, i + j even
+     - 12
    * - VSS
-     - x = 50 to 300, y = 50 to 200, both on a 50 um pitch
-     - 24
+     - the same sites with i + j odd
+     - 12
 
 Power is read at the typical corner (0.7 V) on the bench's workloads, and the static IR drop at
-the 192 feed points of each rail. Sign-off allows 3% a rail in shift, and 2.4% in func, which is
-3% at 1.25 times the workload's power since the drop is linear in current. The share column is
-the part of the 3% drop budget that the block uses.
+the feed points of each rail. Sign-off allows 3% a rail in shift, and 2.4% in func, which is 3%
+at 1.25 times the workload's power since the drop is linear in current. The power figures below
+are from ``route-19``. Static IR drop has not yet been run on this bump array, and the earlier
+figures, from a pattern of 24 bumps a rail, do not hold for it.
 
 .. list-table::
    :header-rows: 1
@@ -234,21 +237,12 @@ the part of the 3% drop budget that the block uses.
    * - Mode, workload
      - Power (mW)
      - Mean current (mA)
-     - IR drop, VDD
-     - IR drop, VSS
-     - Share of 3%, VDD / VSS
    * - func, ``test=workload``
      - 77.04, of which 25.0 is added for the macros (estimate)
-     - 110.1, 4.6 a bump
-     - 0.82% (5.76 mV, estimate)
-     - 1.05% (7.36 mV, estimate)
-     - 27% / 35% (estimate)
+     - 110.1, 9.2 a bump
    * - shift, ``test=shift``
      - 42.05
-     - 60.1, 2.5 a bump
-     - 0.48% (3.34 mV)
-     - 0.55% (3.85 mV)
-     - 16% / 18%
+     - 60.1, 5.0 a bump
 
 The bist and capture modes have no power run. In shift the macros' clocks are stopped, and the
 macro model gives 1.5 mW of the 42.05 mW (the instance table of the shift power run). Split by

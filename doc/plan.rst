@@ -867,9 +867,11 @@ Power and IR drop
 
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps over the logic, and an M8 and
 M9 mesh under the bumps. M5 straps also cross every macro to reach its M4 supply pins, and sparse
-M7 straps join M6 to M8. VDD and VSS bumps each lie on a 50 um pitch over the whole block, offset
-25 um from each other, which gives about 24 bumps per rail over a 300 x 200 um core. Sign-off
-feeds each rail where its 16 um square pads land on its M9 straps.
+M7 straps join M6 to M8. The bumps form one array on a 50 um pitch over the whole block, with VDD
+and VSS alternating in both directions, so every neighbour of a bump is on the other rail. Over the
+328.6 x 219.0 um core the array has 24 sites, 12 a rail, centred at 25 + 50i and 25 + 50j um in die
+coordinates. Sign-off feeds each rail where its 16 um square pads land on its M9 straps, which is
+two straps under each VDD pad and one under each VSS pad.
 
 Static IR drop is judged at the typical corner's 0.7 V in two runs. The functional run allows 2.4%
 at the sustained workload, which is the 3% limit at 1.25 times that power, since the drop is linear
@@ -898,7 +900,7 @@ Data in flops and logic, mostly the lane multipliers                            
 Total                                                                              about 58
 ================================================================================  ============
 
-Over a 300 x 200 um core that is about 1.0 W/mm2, or 1.2 W/mm2 and about 4 mA per bump at 1.25
+Over a 300 x 200 um core that is about 1.0 W/mm2, or 1.2 W/mm2 and about 9 mA per bump at 1.25
 times the power. The macro row is the densest part, near 1.3 W/mm2 over 257 x 84 um. In shift the
 logic's clock gates are open, but the clocks run at 200 MHz and the macros are stopped, so the
 shift power is estimated near 15 mW.

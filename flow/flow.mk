@@ -160,6 +160,7 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_STAMPS)/eco_route.sha | $(FLOW_ECO_RESUL
 # Floorplan and scan targets on the placed design, and the generated files
 flow-check: $(FLOW_RESULTS)/3_place.odb
 	python3 pins/gen_north_order.py --check
+	python3 scripts/gen_power_sources.py --self-test
 	python3 scripts/gen_power_sources.py --check
 	python3 scripts/check_floorplan.py --self-test --results $(FLOW_RESULTS) --config $(FLOW_CONFIG)
 	python3 scripts/check_layout.py --self-test

@@ -25,43 +25,98 @@ def setting(settings, name):
     return settings[name]
 
 
-def feed_points(core, mesh_pitch, mesh_width, bump_pitch, pad):
-    # VDD bumps sit half a bump pitch off the origin in x and y, VSS bumps on
-    # multiples of the pitch. M9 straps: VDD on multiples of the mesh pitch,
-    # VSS half a mesh pitch later, so that each pad lands on two straps of
-    # its own net.
+def bump_sites(core, bump_pitch, pad):
+    # One bump array over the core, half a pitch off the origin, VDD and VSS
+    # alternating like a chessboard, so that every neighbour of a bump is on
+    # the other net.
     x_low, y_low, x_high, y_high = core
+    sites = []
+    row = 0
+    bump_y = bump_pitch / 2.0
+    while bump_y + pad / 2.0 <= y_high:
+        column = 0
+        bump_x = bump_pitch / 2.0
+        while bump_x + pad / 2.0 <= x_high:
+            if bump_x - pad / 2.0 >= x_low and bump_y - pad / 2.0 >= y_low:
+                sites.append((bump_x, bump_y, "VDD" if (row + column) % 2 == 0 else "VSS"))
+            bump_x += bump_pitch
+            column += 1
+        bump_y += bump_pitch
+        row += 1
+    return sites
+
+
+def check_array(sites, bump_pitch):
+    # Hold every pair of bumps, whatever their nets, to the bump pitch, and
+    # neighbours at exactly the pitch to opposite nets.
+    problems = []
+    tolerance = 1e-6
+    for index, (x, y, net) in enumerate(sites):
+        for other_x, other_y, other_net in sites[index + 1:]:
+            distance = ((x - other_x) ** 2 + (y - other_y) ** 2) ** 0.5
+            if distance < bump_pitch - tolerance:
+                problems.append(f"{net} bump at ({x:.1f}, {y:.1f}) um is {distance:.1f} um from the "
+                                f"{other_net} bump at ({other_x:.1f}, {other_y:.1f}) um, under the {bump_pitch:.1f} um pitch")
+            elif distance < bump_pitch + tolerance and net == other_net:
+                problems.append(f"neighbouring bumps at ({x:.1f}, {y:.1f}) and ({other_x:.1f}, {other_y:.1f}) um "
+                                f"are both {net}")
+    return problems
+
+
+def feed_points(core, mesh_pitch, mesh_width, sites, pad):
+    # M9 straps: VDD on multiples of the mesh pitch, VSS half a mesh pitch
+    # later. A pad feeds every strap of its own net that lies wholly under it.
+    x_low, _, x_high, _ = core
     points = {"VDD": [], "VSS": []}
-    offsets = {"VDD": bump_pitch / 2.0, "VSS": 0.0}
     strap_offsets = {"VDD": 0.0, "VSS": mesh_pitch / 2.0}
     steps = int(pad // POINT_SPACING_UM)
     along = [(k + 0.5) * POINT_SPACING_UM - steps * POINT_SPACING_UM / 2.0 for k in range(steps)]
 
+    straps = {}
     for net in ("VDD", "VSS"):
-        straps = []
+        straps[net] = []
         x = strap_offsets[net]
         while x <= x_high:
             if x - mesh_width / 2.0 >= x_low and x + mesh_width / 2.0 <= x_high:
-                straps.append(x)
+                straps[net].append(x)
             x += mesh_pitch
 
-        bump_y = offsets[net]
-        while bump_y + pad / 2.0 <= y_high:
-            bump_x = offsets[net]
-            while bump_x + pad / 2.0 <= x_high:
-                if bump_x - pad / 2.0 >= x_low and bump_y - pad / 2.0 >= y_low:
-                    for strap in straps:
-                        if abs(strap - bump_x) + mesh_width / 2.0 <= pad / 2.0:
-                            points[net].extend((strap, bump_y + step) for step in along)
-                bump_x += bump_pitch
-            bump_y += bump_pitch
+    for bump_x, bump_y, net in sites:
+        for strap in straps[net]:
+            if abs(strap - bump_x) + mesh_width / 2.0 <= pad / 2.0:
+                points[net].extend((strap, bump_y + step) for step in along)
     return points
+
+
+def self_test():
+    # The good array passes, and two offset arrays of one net each, 35.4 um
+    # apart, fail the pitch
+    core = (2.16, 2.16, 330.804, 221.13)
+    good = bump_sites(core, 50.0, 16.0)
+    print(f"gen_power_sources: self-test, {len(good)} sites of one 50 um array")
+    if check_array(good, 50.0):
+        print("gen_power_sources: self-test FAILED, the alternating array was refused", file=sys.stderr)
+        return 1
+    offset = [(25.0 + 50.0 * i, 25.0 + 50.0 * j, "VDD") for i in range(6) for j in range(4)]
+    offset += [(50.0 + 50.0 * i, 50.0 + 50.0 * j, "VSS") for i in range(6) for j in range(4)]
+    pitch_problems = [problem for problem in check_array(offset, 50.0) if "under the" in problem]
+    if not pitch_problems:
+        print("gen_power_sources: self-test FAILED, two offset arrays passed the pitch check", file=sys.stderr)
+        return 1
+    print(f"gen_power_sources: self-test, offset arrays refused as expected ({len(pitch_problems)} pairs "
+          f"under the pitch, first: {pitch_problems[0]})")
+    same = [(25.0, 25.0, "VDD"), (75.0, 25.0, "VDD")]
+    if not check_array(same, 50.0):
+        print("gen_power_sources: self-test FAILED, neighbours on one net passed", file=sys.stderr)
+        return 1
+    print("gen_power_sources: self-test passed")
+    return 0
 
 
 def render(points, config_name):
     lines = [
         f"# Generated by scripts/gen_power_sources.py from {config_name}; edit the generator, not this file.",
-        "# Supply feed points: where each bump pad lands on the M9 straps of its net.",
+        "# Supply feed points: where each bump pad of the alternating array lands on the M9 straps of its net.",
         "",
         "[power]",
     ]
@@ -77,19 +132,34 @@ def main():
     parser.add_argument("--config", type=pathlib.Path, default=ROOT / "flow/config.mk")
     parser.add_argument("--output", type=pathlib.Path, default=ROOT / "signoff/triglav_bfd-sources.toml")
     parser.add_argument("--check", action="store_true", help="compare with the file instead of writing it")
+    parser.add_argument("--self-test", action="store_true", help="check the pitch check on known arrays")
     args = parser.parse_args()
+
+    if args.self_test:
+        return self_test()
 
     if not args.config.exists():
         print(f"gen_power_sources: {args.config} is missing", file=sys.stderr)
         return 1
     settings = read_config(args.config)
     core = [float(value) for value in setting(settings, "CORE_AREA").split()]
+    bump_pitch = float(setting(settings, "TRIGLAV_BUMP_PITCH"))
+    pad = float(setting(settings, "TRIGLAV_BUMP_PAD"))
+    sites = bump_sites(core, bump_pitch, pad)
+    problems = check_array(sites, bump_pitch)
+    for problem in problems:
+        print(f"gen_power_sources: {problem}", file=sys.stderr)
+    if problems:
+        return 1
+    nets = [net for _, _, net in sites]
+    print(f"gen_power_sources: {len(sites)} bumps on a {bump_pitch:.1f} um array, "
+          f"{nets.count('VDD')} VDD and {nets.count('VSS')} VSS")
     points = feed_points(
         core,
         float(setting(settings, "TRIGLAV_MESH_PITCH")),
         float(setting(settings, "TRIGLAV_MESH_WIDTH")),
-        float(setting(settings, "TRIGLAV_BUMP_PITCH")),
-        float(setting(settings, "TRIGLAV_BUMP_PAD")),
+        sites,
+        pad,
     )
     if not points["VDD"] or not points["VSS"]:
         print("gen_power_sources: no bump pad lands on the core", file=sys.stderr)
