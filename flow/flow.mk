@@ -162,6 +162,8 @@ flow-check: $(FLOW_RESULTS)/3_place.odb
 	python3 pins/gen_north_order.py --check
 	python3 scripts/gen_power_sources.py --self-test
 	python3 scripts/gen_power_sources.py --check
+	python3 scripts/check_mode_inputs.py --self-test
+	python3 scripts/check_mode_inputs.py
 	python3 scripts/check_floorplan.py --self-test --results $(FLOW_RESULTS) --config $(FLOW_CONFIG)
 	python3 scripts/check_layout.py --self-test
 	python3 scripts/gen_scan_description.py --self-test

@@ -42,6 +42,18 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The scan_enable change between load and capture, against the scan clocks
+[[mode]]
+name = "scan_enable"
+sdc = ["constraints/scan_enable.sdc"]
+
+# The specification's scan clock limits, for the mode above as for shift and capture
+[[timing.clock]]
+name = ["scan_clk*"]
+modes = ["scan_enable"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.150]
+
 # Scan added by the back end
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
