@@ -1,8 +1,8 @@
 Triglav-BFD timing constraints
 ==============================
 
-Triglav-BFD is timed at sign-off in four modes, each with its own SDC in ``constraints/``, and
-implemented against a fifth SDC that merges them. The SDCs are in ps and fF, the units of the
+Triglav-BFD is timed at sign-off in five modes, each with its own SDC in ``constraints/``, and
+implemented against a sixth SDC that merges them. The SDCs are in ps and fF, the units of the
 ASAP7 Liberty files. Parts that several SDCs share are sourced from beside them:
 ``common.tcl`` (derates, drivers, loads), ``functional.tcl`` (functional ports and crossings) and
 ``scan.tcl`` (test-mode ports).
@@ -36,7 +36,7 @@ by ``test_mode``.
      - same names
      - 5000
      - 150 / 8
-     - shift, capture
+     - shift, capture, scan_enable
 
 ``core_clk`` and ``reg_clk`` are asynchronous to each other, and every path between them is
 bounded as given under Exceptions. The four scan clocks are one related group. Scan chain n
@@ -69,6 +69,17 @@ Modes
      - ``capture.sdc``
      - ``test_mode`` 1, ``scan_enable`` 0
      - all rising at 0
+   * - scan_enable
+     - ``scan_enable.sdc``
+     - ``test_mode`` 1
+     - all rising at 0
+
+The scan_enable mode times the change of ``scan_enable`` between load and capture. The test
+sequence changes it 2200 ps into the last load cycle and into the capture cycle, after every
+scan clock edge of that cycle, so it must reach the SE pin of every scan flop and the enables of
+the macro clock gates before the next edge, which comes at the earliest 2800 ps later. With the
+four scan clocks in phase every path gets exactly that window. Since ``scan_enable`` is free, the
+mode times the shift and the capture paths as well.
 
 Synthesis names the BIST select flop, so ``bist.sdc`` finds it in ``u_memory_bist`` under one of
 the names that the register carries there (``bist_select``, ``bist_running`` or ``select_q``)
@@ -119,12 +130,12 @@ less the budget and the setup uncertainty.
      - 1600
      - 2280
    * - ``scan_in[n]``, ``scan_out[n]``
-     - shift, capture
+     - shift, capture, scan_enable
      - ``scan_clk(n / 4)``
      - 2200
      - 2650
    * - every other port, ``test_mode``, ``scan_enable`` and both resets included
-     - shift, capture
+     - shift, capture, scan_enable
      - ``scan_clk0``
      - 2200
      - 2650 less the launch phase
@@ -135,7 +146,7 @@ enables in shift, whose checks are disabled there.
 
 In func and bist the test ports (``test_mode``, ``scan_enable``, ``scan_clk*``, ``scan_in``,
 ``scan_out``) carry the 2200 ps test budget against ``reg_clk``, so that no port is left without
-a delay. No timed path reaches them in those modes. In shift and capture the functional clock
+a delay. No timed path reaches them in those modes. In the three test modes the functional clock
 pins carry 2200 ps against ``scan_clk0`` for the same reason, since they stop at the clock
 muxes. The resets carry a delay of 0 in func and bist, which only gives them a clock. Their paths
 are bounded instead, and since the delay counts from the mean clock arrival like every other, the
@@ -153,9 +164,10 @@ Every exception has its reason in a comment right above it in the SDC.
      - Modes
      - Reason
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_enable``
-     - all four
+     - all five, ``scan_enable`` in the first four only
      - selects the mode's clocks at the clock muxes, opens or releases the clock gates, and
-       selects D or SI at the scan flops
+       selects D or SI at the scan flops. ``test_mode`` changes only while every clock is low, so
+       no mode times it.
    * - ``set_case_analysis`` on the BIST select flop
      - bist
      - the SRAMs take the BIST's address, data and controls
@@ -184,8 +196,8 @@ Every exception has its reason in a comment right above it in the SDC.
 
 The bound of 1041.6 ps is one period of the faster clock, well inside the two capturing cycles
 that the synchronizers and handshakes allow. The crossings keep a bound and no clock groups are
-declared in the sign-off modes. In shift and capture every clock is a scan clock, so nothing
-crosses, and the resets are timed as ordinary inputs on ``scan_clk0``.
+declared in the sign-off modes. In shift, capture and scan_enable every clock is a scan clock, so
+nothing crosses, and the resets are timed as ordinary inputs on ``scan_clk0``.
 
 Implementation
 --------------
