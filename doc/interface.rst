@@ -517,7 +517,8 @@ Resets
 ------
 
 Both resets are asynchronous active-low inputs. Each is synchronized in its own clock, and
-each clears its own domain alone. Each must be held low for at least 40 ns. That covers the
+each clears its own domain alone, except that the register port reset also clears the event
+toggles that the register port keeps in ``core_clk``. Each must be held low for at least 40 ns. That covers the
 two-flop synchronizer, the reset pipeline and the clock-gate latch of its own domain, and one
 full handshake round trip through the other domain's synchronizers, so that both handshakes
 between the domains are idle when the reset ends. ``core_clk`` and ``reg_clk`` may have any
@@ -547,9 +548,9 @@ While the register port is in reset, ``reg_ack`` and ``reg_irq`` are low. The re
 FORMAT, the segment registers, EVENTS and IRQ_ENABLE, and drops any START or BIST request that
 the core has not taken. REPORT_COUNT, BIST_RESULT and AVG_SNR read zero until the first snapshot
 after the reset. The core carries on with what it holds: a report that is armed, received,
-decoding or being output completes, and its events are lost if they fall in the
-reset. The held format copy has no reset, so the core captures either the whole format of a
-START in flight or none of it.
+decoding or being output completes, and its events are lost if they fall in the reset or
+within three ``core_clk`` cycles after it. The held format copy has no reset, so the core
+captures either the whole format of a START in flight or none of it.
 
 Test mode
 ---------

@@ -76,8 +76,8 @@ reason = "asynchronous reset pins, each into the reset synchronizer of its own d
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.u_start_sender.req", "u_register_port.u_bist_sender.req", "u_register_port.snapshot_req_q", "u_register_port.u_start_receiver.ack", "u_register_port.u_bist_receiver.ack", "u_register_port.u_snapshot_receiver.ack", "u_register_port.core_status_q", "u_register_port.event_toggle_q", "u_core_reset_sync.reset"]
-reason = "handshake requests and acknowledges, status levels, event toggles and the synchronized core reset, each into a two-flop synchronizer"
+from = ["u_register_port.u_start_sender.req", "u_register_port.u_bist_sender.req", "u_register_port.snapshot_req_q", "u_register_port.u_start_receiver.ack", "u_register_port.u_bist_receiver.ack", "u_register_port.u_snapshot_receiver.ack", "u_register_port.core_status_q", "u_register_port.event_toggle_q", "u_core_reset_sync.reset", "u_reg_reset_sync.reset"]
+reason = "handshake requests and acknowledges, status levels, event toggles and the synchronized core and register port resets, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -80,6 +80,7 @@ module event_sync_check #(
     .reg_irq            (reg_irq[0]),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .check_enable       (1'b0),
     .start_pulse        (start_pulse[0]),
     .start_format       (start_format[0]),
     .bist_pulse         (bist_pulse[0]),
@@ -112,6 +113,7 @@ module event_sync_check #(
     .reg_irq            (reg_irq[1]),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .check_enable       (1'b0),
     .start_pulse        (start_pulse[1]),
     .start_format       (start_format[1]),
     .bist_pulse         (bist_pulse[1]),
@@ -155,6 +157,7 @@ module event_sync_check #(
     `SAME(u_snapshot_receiver.req_seen_q) && `SAME(u_snapshot_receiver.pulse) &&
     `SAME(u_snapshot_receiver.ack) &&
     `SAME(u_core_reset_sync.stage1) && `SAME(u_core_reset_sync.stage2) &&
+    `SAME(u_event_reset_sync.stage1) && `SAME(u_event_reset_sync.stage2) &&
     `SAME(g_status_sync[0].u_sync.stage1) && `SAME(g_status_sync[0].u_sync.stage2) &&
     `SAME(g_status_sync[1].u_sync.stage1) && `SAME(g_status_sync[1].u_sync.stage2) &&
     `SAME(g_status_sync[2].u_sync.stage1) && `SAME(g_status_sync[2].u_sync.stage2) &&

@@ -128,6 +128,7 @@ module snapshot_reset_check #(
     .reg_irq            (),
     .core_clk           (core_clk),
     .core_reset         (core_reset),
+    .check_enable       (1'b0),
     .start_pulse        (),
     .start_format       (),
     .bist_pulse         (),
