@@ -291,6 +291,20 @@ def case_corners(generator):
     return reports
 
 
+def case_held(generator):
+    # The first pair is sent many times over, the second pair once.
+    return [
+        send(Format(4, 16, 2, [Segment(-88, 12, -88, 89)]), generator),
+        send(Format(1, 4, 0, [Segment(20, 3, 18, 29)]), generator),
+        send(Format(1, 16, 2, [Segment(-4088, 512, -4088, 4089)]), generator),
+        send(Format(2, 16, 1, [Segment(100, 1, 100, 101)]), generator),
+    ]
+
+
+def case_scan_entry(generator):
+    return [send(Format(2, 16, 1, [Segment(-56, 8, -56, 57)]), generator)]
+
+
 CASES = {
     "workload": (case_workload, "three back-to-back 4x4 MU reports of 512 groups at Ng = 4"),
     "formats": (case_formats, "every Nc and codebook, Ng 4 and 16, 20 to 320 MHz tone maps"),
@@ -301,6 +315,8 @@ CASES = {
     "short": (case_short, "two small reports of different formats"),
     "bist_idle": (case_bist_idle, "one small 4x3 report"),
     "corners": (case_corners, "lane sums next to a rounding step, then one-group reports of two tones"),
+    "held": (case_held, "reports held in the block behind others, for STATUS between reports"),
+    "scan_entry": (case_scan_entry, "one 4x2 report of 8 groups at Ng = 16, cut by test mode and sent again"),
 }
 
 

@@ -52,6 +52,7 @@ module triglav_bfd_tb;
   localparam int READY_LOW        = 1;
   localparam int READY_RANDOM     = 2;
   localparam int READY_STOP_PAIR  = 3;
+  localparam int READY_STOP_LAST  = 4;
 
   localparam realtime SKEW        = 0.1;
   localparam realtime REG_PERIOD  = 4.0;
@@ -852,6 +853,15 @@ module triglav_bfd_tb;
             mtx_ready = 1'b1;
           end
         end
+        READY_STOP_LAST: begin
+          // stop in the cycle in which a report's last beat is offered, so that it waits
+          if (mtx_valid && mtx_last) begin
+            mtx_ready  = 1'b0;
+            ready_mode = READY_LOW;
+          end else begin
+            mtx_ready = 1'b1;
+          end
+        end
         default: mtx_ready = 1'b1;
       endcase
     end
@@ -1242,20 +1252,8 @@ module triglav_bfd_tb;
 
   // Shift run
 
-  task automatic test_shift();
-    realtime start;
-    int      cycles;
-    test_mode     = 1'b1;
-    scan_enable   = 1'b1;
-    core_clock_on = 1'b0;
-    reg_clock_on  = 1'b0;
-    core_rst_n    = 1'b1;
-    reg_rst_n     = 1'b1;
-    cycles        = 400;
-    #(SCAN_PERIOD);
-
-    // four phases T/8 apart, scan_in changed well clear of every rising edge
-    start = $realtime;
+  // four phases T/8 apart, scan_in changed well clear of every rising edge
+  task automatic shift_cycles(input int cycles);
     note($sformatf("shift: %0d cycles of scan_clk0 to scan_clk3", cycles));
     for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_clk0 = 1'b1;
@@ -1276,6 +1274,20 @@ module triglav_bfd_tb;
       scan_clk3 = 1'b0;
       #(0.625);
     end
+  endtask
+
+  task automatic test_shift();
+    realtime start;
+    test_mode     = 1'b1;
+    scan_enable   = 1'b1;
+    core_clock_on = 1'b0;
+    reg_clock_on  = 1'b0;
+    core_rst_n    = 1'b1;
+    reg_rst_n     = 1'b1;
+    #(SCAN_PERIOD);
+
+    start = $realtime;
+    shift_cycles(400);
     $display("FIGURE shift_start_ns %0.3f", start);
     $display("FIGURE shift_end_ns %0.3f", $realtime);
     #(SCAN_PERIOD);
@@ -1288,6 +1300,61 @@ module triglav_bfd_tb;
     reg_clock_on  = 1'b1;
     #(REG_PERIOD);
     initial_reset();
+    run_case(0, READY_HIGH);
+    test_mode_during_output();
+  endtask
+
+  // Test mode is entered while a report is output, and left through both resets. The monitors
+  // are off from the clock stop until the resets, because the outputs mean nothing until both
+  // resets have acted.
+  task automatic test_mode_during_output();
+    if (failed)
+      return;
+    note("shift: test mode while a report is output");
+    switch_case("scan_entry", 20000);
+    if (failed)
+      return;
+    set_ready(READY_HIGH);
+    launch_report(first_report);
+
+    // Stop within the first group's tones, so that later groups are still being decoded when
+    // test mode is entered.
+    wait_beats(1'b1, random_range(1, 24));
+
+    // stop both functional clocks low
+    note($sformatf("shift: functional clocks stopped after %0d matrix beats", current_beat));
+    monitors_on   = 1'b0;
+    core_clock_on = 1'b0;
+    reg_clock_on  = 1'b0;
+    wait (!core_clk && !reg_clk);
+    #(REG_PERIOD);
+
+    // enter test mode and shift
+    test_mode = 1'b1;
+    #(SCAN_PERIOD);
+    scan_enable = 1'b1;
+    #(SCAN_PERIOD);
+    shift_cycles(200);
+    #(SCAN_PERIOD);
+    scan_enable = 1'b0;
+    scan_in     = '0;
+    #(SCAN_PERIOD);
+    test_mode = 1'b0;
+    #(SCAN_PERIOD);
+
+    // functional clocks again, both resets, and the report once more
+    core_clock_on = 1'b1;
+    reg_clock_on  = 1'b1;
+    #(REG_PERIOD);
+    initial_reset();
+    flush_sender();
+    drop_expected();
+    format_loaded     = -1;
+    expected_done     = 0;
+    expected_dropped  = 0;
+    expected_avg_snr  = '0;
+    case_done_base    = 0;
+    case_dropped_base = 0;
     run_case(0, READY_HIGH);
   endtask
 
@@ -1573,6 +1640,117 @@ module triglav_bfd_tb;
       expect_dropped_start(words, $sformatf("two data tones in segment %0d", segment));
     end
     check_idle(32'h0, 32'h0);
+    status_between_reports();
+  endtask
+
+  // STATUS between reports
+
+  localparam int HELD_PAIRS = 48;
+
+  // a STATUS read that must show a report in the block until every due beat has been taken
+  task automatic read_status_held(input string what, output logic [31:0] status);
+    int waiting;
+    reg_read_word(STATUS, status);
+    if (outputs_done() || (status & (DECODE_BUSY | OUTPUT_BUSY)) != 0)
+      return;
+    waiting = expect_queue.size() > 0 ? expect_queue[0] : current_report;
+    if (current_report >= 0 && current_beat >= output_count[current_report])
+      fail($sformatf("%s: STATUS %08h %0d core cycles after the last beat of report %0d, with report %0d not yet sent, expected DECODE_BUSY or OUTPUT_BUSY",
+                     what, status, core_cycles - report_last_cycle[current_report], current_report,
+                     waiting));
+    else
+      fail($sformatf("%s: STATUS %08h with report %0d not yet sent, expected DECODE_BUSY or OUTPUT_BUSY",
+                     what, status, waiting));
+  endtask
+
+  // FORMAT and segment 0 alone, once the other segment registers are zero
+  task automatic write_first_segment(input int report);
+    reg_write_word(FORMAT, regs_words[17*report]);
+    reg_write_word(SEGMENT_BASE, regs_words[17*report + 1]);
+    reg_write_word(SEGMENT_BASE + 6'd1, regs_words[17*report + 2]);
+  endtask
+
+  // Report 1 is decoded while the last beat of report 0 waits, then both go out while STATUS
+  // is read back to back. The release comes at a random core cycle to vary its phase against
+  // the reads and reg_clk.
+  task automatic held_pair(input int pair);
+    logic [31:0] status;
+    int          reads;
+    int          delay;
+    string       what;
+    what = $sformatf("pair %0d", pair);
+
+    // report 0, with mtx_ready to fall as its last beat is offered
+    ready_mode = READY_STOP_LAST;
+    write_first_segment(0);
+    start_report(0);
+    sender_queue.push_back(0);
+    wait_ingest_closed(0);
+
+    // report 1 as soon as ingest is disarmed
+    write_first_segment(1);
+    start_report(1);
+    sender_queue.push_back(1);
+    wait_streamed(1);
+    while (ready_mode != READY_LOW && !failed)
+      wait_core_cycles(1);
+
+    // wait for report 1 to leave the decoder, STATUS lagging by up to three cycles
+    wait_reg_cycles(4);
+    reads = 0;
+    do begin
+      read_status_held({what, ", last beat of report 0 held"}, status);
+      reads++;
+    end while ((status & DECODE_BUSY) && reads < 200 && !failed);
+    if (status & DECODE_BUSY)
+      fail($sformatf("%s: DECODE_BUSY still set after %0d reads with report 1 received", what, reads));
+
+    // release and read until report 1 is out
+    delay = random_range(0, 15);
+    fork
+      begin
+        wait_core_cycles(delay);
+        ready_mode = READY_HIGH;
+      end
+      while (!outputs_done() && !failed)
+        read_status_held({what, ", both reports released"}, status);
+    join
+  endtask
+
+  // Reports 0 and 1 as above many times, then a one-group report behind one of 512 groups at
+  // Ng = 16, whose output outlasts its decode, with mtx_ready high.
+  task automatic status_between_reports();
+    logic [31:0] status;
+    int          reads;
+    if (failed)
+      return;
+    note($sformatf("registers: STATUS between reports, %0d pairs with a last beat held", HELD_PAIRS));
+    switch_case("held", HELD_PAIRS * 2000);
+    if (failed)
+      return;
+    idle_valid         = 1'b0;
+    sender_gap_percent = 0;
+    write_format(0);
+    for (int pair = 0; pair < HELD_PAIRS && !failed; pair++)
+      held_pair(pair);
+
+    note("registers: STATUS between a 512-group report and a one-group report behind it");
+    set_ready(READY_HIGH);
+    write_format(2);
+    start_report(2);
+    sender_queue.push_back(2);
+    wait_ingest_closed(2);
+    write_format(3);
+    start_report(3);
+    sender_queue.push_back(3);
+    wait_streamed(3);
+    reads = 0;
+    while (!outputs_done() && !failed) begin
+      read_status_held("one-group report behind 512 groups", status);
+      reads++;
+    end
+    note($sformatf("registers: %0d STATUS reads until the one-group report was out", reads));
+    check_idle(REPORT_DONE, REPORT_DONE);
   endtask
 
   // all GROUPS in one segment with the given data tones, the other pairs unused
@@ -2071,14 +2249,10 @@ module triglav_bfd_tb;
 
   // Second case
 
-  // every report of the +then case after the run, back to back with mtx_ready high
-  task automatic run_then_case();
-    if (then_case == "" || failed)
-      return;
-    note($sformatf("then: case %s after the run", then_case));
-
-    // load its tables in place of the run's own
-    case_name = then_case;
+  // Load another case in place of the run's own, count its totals from here, and give the
+  // watchdog its traffic and the given extra cycles.
+  task automatic switch_case(input string name, input longint extra_cycles);
+    case_name = name;
     load_case();
     if (failed)
       return;
@@ -2087,11 +2261,19 @@ module triglav_bfd_tb;
     format_loaded = -1;
     foreach (report_streamed[index])
       report_streamed[index] = 1'b0;
-
-    // count its totals from here, and give the watchdog its traffic
     case_done_base    = expected_done;
     case_dropped_base = expected_dropped;
-    watchdog_ns += 2.0 * real'(traffic_estimate()) * core_period;
+    watchdog_ns += 2.0 * real'(traffic_estimate() + extra_cycles) * core_period;
+  endtask
+
+  // every report of the +then case after the run, back to back with mtx_ready high
+  task automatic run_then_case();
+    if (then_case == "" || failed)
+      return;
+    note($sformatf("then: case %s after the run", then_case));
+    switch_case(then_case, 0);
+    if (failed)
+      return;
     run_case(0, READY_HIGH);
   endtask
 
