@@ -811,16 +811,15 @@ Changes after freeze
   now ``carry_add`` instances, 18 in all, mapped for their own depth as the lanes' and the
   alignment's final adders are; placement then meets setup at SS with 43.3 ps to spare
   (``place-17``, run record CORDIC steps' adders kept whole).
-- Event toggles reset by the core reset. The four-state reset simulation of the final netlist
-  failed on every route up to ``route-17``: with IRQ_ENABLE written, ``reg_irq`` stayed unknown in
-  all 64 samples and EVENTS read 000000XX, because the register port's event toggles had no reset.
-  The core reset now clears them, and the register side ignores a toggle change in every cycle in
-  which it sees CORE_RESET, so that a core reset raises no event (Triglav-BFD interface, section Core
-  reset; the bench checks EVENTS after a core reset alone with the REPORT_DONE toggle set, and
-  fails without the mask). On the synthesized netlist of the changed RTL the four-state
-  simulation passes, with EVENTS reading 00000000 and ``reg_irq`` known in all 64 samples, and
-  it passes on the final netlist of ``route-19``, the first route made from it (run record Route
-  of the current commit: route-19 to GDS).
+- Event toggles reset by the register port reset. The register port's event toggles in
+  ``core_clk`` had no reset at first, so the four-state reset simulation of the final netlist left
+  EVENTS and ``reg_irq`` unknown. They are cleared by the register port reset, brought into
+  ``core_clk`` by a two-flop synchronizer from the register side's own reset, so a toggle changes
+  in a reset only while the register side is already in reset and holds EVENTS clear. The core
+  reset leaves them, so it can never raise an event by itself, whatever the delays of the
+  crossings. An assertion checks that the toggles change only with an event or that reset
+  (commit 3c22c9b). Clearing them by the core reset instead relied on the register side seeing
+  CORE_RESET before the cleared toggle, which no constraint held.
 - Expected word of the memory BIST registered. At sign-off of ``route-19`` the only setup miss
   in func and bist was -5.6 ps at SS, from the BIST's polarity tag through the XOR that forms
   the expected word and the compare of ten macros into ``mismatch_q[0]``: the tag drove all 1,280
@@ -830,6 +829,17 @@ Changes after freeze
   every cycle and the compare starts at a register. The tags' second stages are gone, and 128
   registers are added. The bench passes unchanged on the changed RTL, and the mutant check
   caught 28 of 30 and 17 of 20 in control logic, as before.
+- STATUS.OUTPUT_BUSY of held groups (commit 3c22c9b). OUTPUT_BUSY came from the interpolator's
+  phase alone, which is idle between two reports, so STATUS could read idle while the next
+  report's groups waited in the matrix store or in the interpolator's group window, whose ring
+  slots are released when their read is granted. It is now high while a report is being sent, a
+  group is reserved by the window, or the matrix store holds a group. The bench's registers run
+  reads STATUS between such reports and fails without the change.
+- Assertion enable (commit 3c22c9b). The design assertions were guarded by the reset alone, and
+  in test mode the scan clocks run the functional logic, so an assertion fired when test mode
+  was entered during traffic. A ``check_enable`` turns them off while ``test_mode`` is high and
+  until the core reset after it has acted. Only assertions read it, so synthesis removes it and
+  the netlist does not change. The bench's shift run enters test mode during a report.
 
 Macro row
 ~~~~~~~~~

@@ -1,0 +1,66 @@
+Route-22: held groups in STATUS, assertions in test mode, event toggles, scan_enable mode, bump array
+======================================================================================================
+
+Run ``route-22`` is the flow of commit 3c22c9b from synthesis (``make flow-grt``, eight threads,
+from an empty ``build/``). Its RTL differs from ``route-21``'s in three places, and sign-off has
+two changes that need no new layout but are judged on this one.
+
+Changes and the checks that fail before them
+--------------------------------------------
+
+STATUS read idle between two reports while the next one's groups waited in the matrix store ring
+or in the interpolator's group window, because OUTPUT_BUSY was the interpolator's phase alone,
+which passes through IDLE between reports, and the window's ring slots are released when their
+read is granted. OUTPUT_BUSY is now the phase, the window's reserved entries and the ring's
+occupancy together.
+
+The design assertions were guarded by the reset alone, so entering test mode during traffic,
+which clocks the functional logic on the scan clocks, fired the alignment's assertion. A
+``check_enable`` that only assertions read turns them off while ``test_mode`` is high and until
+the core reset after it has acted.
+
+The core reset cleared the event toggles one ``core_clk`` cycle after it rose, and the register
+side took a toggle change as an event unless it already saw CORE_RESET through its own
+synchronizer. No constraint held that order, since sign-off bounded every crossing without clock
+latency. The toggles are now cleared by the register port reset, synchronized into ``core_clk``
+from the register side's reset, so a core reset never changes a toggle. A new assertion checks
+that the toggles change only with an event or that reset.
+
+No sign-off mode timed ``scan_enable``, which every mode held by case analysis. The new
+``scan_enable`` mode leaves it free with its 2200 ps budget, against the four scan clocks in
+phase. The power sources had two offset bump arrays, 24 bumps a rail with VDD and VSS bumps 35.4
+um apart; they are now one 50 um array with the rails alternating, 12 bumps a rail.
+
+==========================  ===========================================  ======================================
+Change                      Check, and its result before                 After
+==========================  ===========================================  ======================================
+OUTPUT_BUSY                 bench ``test=registers`` on 61d29fe: fails   passes on 3c22c9b
+                            at pair 30 (every seed of 1 to 9 fails)
+Assertions in test mode     bench ``test=shift`` on 61d29fe: the         passes on 3c22c9b
+                            ``phase_align`` assertion fires in the
+                            shift (every seed of 1 to 12)
+Event toggles               the new toggle assertion on the RTL of       passes on 3c22c9b
+                            61d29fe: fails in ``test=resets,seed=3``
+                            and ``test=bist``
+Bump array                  ``gen_power_sources.py --self-test``: the    12 VDD and 12 VSS bumps, 96 and 48
+                            old pattern has 77 pairs under the pitch     feed points
+``scan_enable`` timing      ``check_mode_inputs.py`` on the              passes; ``test_mode`` alone is
+                            configuration of 5185943: fails,             timed in no mode
+                            ``scan_enable`` held in every mode
+==========================  ===========================================  ======================================
+
+.. code-block:: text
+
+   BENCH FAIL pair 30, both reports released: STATUS 00000000 15 core cycles after the last beat of report 0, with report 1 not yet sent, expected DECODE_BUSY or OUTPUT_BUSY
+   %Error: phase_align.sv:652: Assertion failed in triglav_bfd_tb.dut.u_decode_path.u_align: 'assert' failed.
+   fail run/test=resets,seed=3: %Error: register_port.sv:101: Assertion failed in triglav_bfd_tb.dut.u_register_port: 'assert' failed.
+
+The bench passes all twelve runs on 3c22c9b, and ``make formal`` passes its four mutant
+equivalence proofs and their four failing self-checks with the register port's new synchronizer.
+
+Stages
+------
+
+Synthesis gave 143,993 cell instances (``route-21``: 143,829). The netlist has no register of
+the assertion enable or of the toggle assertion's history, which synthesis drops with the
+assertions, and it has the new synchronizer ``u_register_port/u_event_reset_sync``.

@@ -26,6 +26,18 @@ the detailed route, GDS and sign-off; the stages from synthesis to global route 
 build folder, whose content stamps matched the committed files, so it was not a run from an
 empty `build/`. The figures below are those of `route-21` unless a row names another run.
 
+The RTL, the sign-off modes and the power sources have changed since `route-21`. STATUS.OUTPUT_BUSY
+now stays high while the matrix store or the interpolator holds a report's groups, the design
+assertions are off in test mode and until the core reset after it has acted, and the event toggles
+are cleared by the register port reset and never by the core reset (commit 3c22c9b). Sign-off
+has a fifth mode, `scan_enable`, which times the scan enable change between load and capture
+against the scan clocks (commit 96350a1). Static IR is fed from one 50 um bump array with VDD and
+VSS alternating, 12 bumps a rail where the earlier pattern had 24 (commit 5185943). None of this
+has been through a layout and sign-off yet, so the `scan_enable` mode's slack and the IR drop on
+the new array are not known, and the layout figures below are of the earlier RTL. Run `route-22`,
+the flow of the current RTL from synthesis, is the layout that will carry them (run record
+Route-22).
+
 `route-21` carries the fixes traced on `route-19` (calibrated global-route estimate, 80 ps of
 hold uncertainty between scan clocks in the flow's constraints, TT in the repair, each macro
 clocked on its read registers' phase, far clock sinks buffered at global route, the BIST's
@@ -65,7 +77,7 @@ section Status of earlier routes.
 | Mutants caught | 85% of 30, 70% of 20 more | 93.3% and 85% (28 of 30 and 17 of 20; 86.7% and 80% before the bench caught three survivors); the survivors stay as gaps, listed in `tb/README.rst`; the same on the RTL of commit 246ddad | sign-off function checks (`make ci-function`), e21099f and 246ddad |
 | Global-route overflow | none | 0, 20.62% of the tracks used, with M2 and M3 derated more and M4 and M6 less; the platform's derating did not end in 30 passes (`grt-11c`, c8213bd) | `route-21`, flow of 2e31de4 (stamps equal to 8d508dd) |
 | Detailed route | clean | the router ends with no violation after eight iterations (2 h 50 min, 14 threads, peak 44.8 GB); 2 h 41 min on `route-19` | `route-21`, flow of 8d508dd; `route-19`, 7b308b3 |
-| Static IR drop | 2.4% func, 3% shift | func 1.00% on VDD and 1.07% on VSS; shift 0.51% and 0.53% (static, at the 192 points of the power sources) | `signoff-21` (both variants), flow of 8d508dd |
+| Static IR drop | 2.4% func, 3% shift, from bumps on a 50 um pitch | not run on the 50 um array; on the earlier pattern of 24 bumps a rail (two offset arrays, 35.4 um between VDD and VSS bumps) func 1.00% on VDD and 1.07% on VSS, shift 0.51% and 0.53% | `signoff-21` (both variants), flow of 8d508dd |
 | BIST on the final netlist | passes | every bench run, BIST among them, passes on the final netlist (sign-off gate-level check, no cell delays) | `signoff-21` (both variants), flow of 8d508dd |
 | Clock port skew and clock slew | port registers within 5% of the period of the mean arrival; clock-tree slew at most 60 ps | open: 5 clock pins over 60 ps at TT in every mode, worst 62.7 ps at an alignment `aligned_rows[40]` register (17, worst 140.5 ps, on `route-19`); port skew over on 2 of 472 `core_clk` port registers, worst `u_interpolator/out_valid_q` at 56.0 ps from the mean (limit 52.1), a sink that global route buffered | `signoff-21` (both variants), flow of 8d508dd; `route-19` whole sign-off, 7b308b3 |
 | No control output unknown after reset (four-state simulation) | all 21 known | all 21 known after reset, and `reg_irq` known with IRQ_ENABLE written (EVENTS 00000000); on `route-17` `reg_irq` stayed unknown | `signoff-21` own checks, flow of 8d508dd; `route-17`, e21099f |
@@ -75,7 +87,7 @@ section Status of earlier routes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model check, sign-off lock, design, bench, mutants and coverage on the RTL, the flow through placement, the early sign-off on the placed database, and the floorplan and scan check with the layout checks' self-tests |
+| `make ci` | the test command: model check, sign-off lock, design, bench, mutants and coverage on the RTL, the flow through placement, the early sign-off on the placed database, the floorplan and scan check with the layout checks' self-tests, the bump array's pitch check and the check that every input but `test_mode` is timed in some sign-off mode |
 | `make bench` | sign-off lock, design and bench on the RTL (about a minute) |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make formal` | the equivalence proofs of four surviving mutants and their failing self-checks (`tb/formal/`, about 9 minutes) |
