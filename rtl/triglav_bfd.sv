@@ -397,8 +397,12 @@ module triglav_bfd #(
   end
 
   // Register port
-  // STATUS.OUTPUT_BUSY is high while the matrix store holds groups or the interpolator holds or
-  // sends a report's groups, so the block never reads idle between two reports.
+  // Hand each report over between the STATUS bits with a cycle of overlap
+  // The bits cross in separate synchronizers, so a bit that rises in the cycle in which another
+  // falls can be seen late, and STATUS would read idle. INGEST_ARMED stays high, and
+  // DECODE_BUSY is already high, in the cycle after a report's last beat, before its bank is
+  // full. OUTPUT_BUSY is high while the matrix store holds groups or the interpolator holds or
+  // sends a report's groups, which it does from before decoding ends.
   register_port u_register_port (
     .reg_clk            (reg_clock),
     .reg_reset          (reg_reset),
@@ -420,8 +424,8 @@ module triglav_bfd #(
     .evt_start_refused  (start_refused),
     .evt_bist_done      (evt_bist_done),
     .evt_bist_refused   (bist_refused),
-    .ingest_armed       (ingest_armed),
-    .decode_busy        (decode_busy | (|bank_full)),
+    .ingest_armed       (ingest_armed | fill_done),
+    .decode_busy        (decode_busy | (|bank_full) | fill_done),
     .output_busy        (output_busy | ~store_empty),
     .bist_running       (bist_running),
     .reports_done       (reports_done_q),
