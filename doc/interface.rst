@@ -392,7 +392,9 @@ read as zero.
      - [12:0] FIRST_TONE, [28:16] LAST_TONE, for k = 0 to 7
 
 STATUS bits are each synchronized from the core on their own, and can lag the core by up to
-three ``reg_clk`` cycles.
+three ``reg_clk`` cycles. A report passes from INGEST_ARMED to DECODE_BUSY to OUTPUT_BUSY with a
+``core_clk`` cycle in which both bits are high, so STATUS never reads idle while the block holds
+a report, and START_PENDING stays set until INGEST_ARMED shows.
 
 .. list-table::
    :header-rows: 1

@@ -301,6 +301,10 @@ def case_held(generator):
     ]
 
 
+def case_handover(generator):
+    return [send(Format(1, 4, 0, [Segment(-40, 7, -42, -15)]), generator)]
+
+
 def case_scan_entry(generator):
     return [send(Format(2, 16, 1, [Segment(-56, 8, -56, 57)]), generator)]
 
@@ -316,6 +320,7 @@ CASES = {
     "bist_idle": (case_bist_idle, "one small 4x3 report"),
     "corners": (case_corners, "lane sums next to a rounding step, then one-group reports of two tones"),
     "held": (case_held, "reports held in the block behind others, for STATUS between reports"),
+    "handover": (case_handover, "one 4x1 report of two beats at Ng = 4, for STATUS as ingest hands over to decode"),
     "scan_entry": (case_scan_entry, "one 4x2 report of 8 groups at Ng = 16, cut by test mode and sent again"),
 }
 

@@ -330,6 +330,9 @@ module triglav_bfd_tb;
   int      current_beat    = 0;
   longint  outputs_seen    = 0;
   longint  rpt_transfers   = 0;
+  bit      rpt_first_next  = 1'b1;
+  realtime rpt_first_time  = 0.0;
+  longint  rpt_last_cycle  = 0;
   bit      ingest_allowed  = 1'b0;
   bit      bist_quiet      = 1'b0;
   bit      hold_previous_valid = 1'b0;
@@ -472,8 +475,13 @@ module triglav_bfd_tb;
         if (!ingest_allowed)
           fail($sformatf("report beat accepted while ingest was not armed (rpt_last %0d data %032h)",
                          rpt_last, rpt_data));
-        if (rpt_last)
+        if (rpt_first_next)
+          rpt_first_time = $realtime;
+        rpt_first_next = rpt_last;
+        if (rpt_last) begin
           ingest_allowed = 1'b0;
+          rpt_last_cycle = core_cycles;
+        end
       end
 
       // matrix stream holds while stalled
@@ -755,6 +763,8 @@ module triglav_bfd_tb;
   int      sender_report     = 0;
   int      sender_index      = 0;
   int      sender_gap_percent = 0;
+  int      sender_last_delay  = 0;
+  int      sender_hold_left   = 0;
   bit      report_streamed [0:MAX_REPORTS-1];
   logic [127:0] idle_beat    = '0;
 
@@ -770,6 +780,8 @@ module triglav_bfd_tb;
         if (sender_index == beat_count[sender_report]) begin
           sender_busy = 1'b0;
           report_streamed[sender_report] = 1'b1;
+        end else if (sender_index == beat_count[sender_report] - 1) begin
+          sender_hold_left = sender_last_delay;
         end
       end
       #(SKEW);
@@ -778,6 +790,7 @@ module triglav_bfd_tb;
         sender_queue.delete();
         sender_busy       = 1'b0;
         sender_presenting = 1'b0;
+        sender_hold_left  = 0;
         sender_flush      = 1'b0;
       end
       if (!sender_busy && sender_queue.size() > 0) begin
@@ -788,6 +801,11 @@ module triglav_bfd_tb;
 
       // present the next beat, hold a waiting one
       if (sender_presenting) begin
+      end else if (sender_busy && sender_hold_left > 0) begin
+        sender_hold_left--;
+        rpt_valid = 1'b0;
+        rpt_last  = 1'b0;
+        rpt_data  = random_beat();
       end else if (sender_busy && random_range(0, 99) >= sender_gap_percent) begin
         rpt_valid         = 1'b1;
         rpt_data          = beat_words[beat_first[sender_report] + sender_index];
@@ -1641,6 +1659,7 @@ module triglav_bfd_tb;
     end
     check_idle(32'h0, 32'h0);
     status_between_reports();
+    status_handover();
   endtask
 
   // STATUS between reports
@@ -1750,6 +1769,65 @@ module triglav_bfd_tb;
       reads++;
     end
     note($sformatf("registers: %0d STATUS reads until the one-group report was out", reads));
+    check_idle(REPORT_DONE, REPORT_DONE);
+  endtask
+
+  // STATUS as ingest hands a report over to decode
+
+  localparam int HANDOVER_REPORTS = 48;
+  localparam logic [31:0] REPORT_BITS = INGEST_ARMED | DECODE_BUSY | OUTPUT_BUSY;
+
+  // One report into an idle block, with STATUS read back to back from its START until its last
+  // matrix beat has been taken. Every read must show the report. The STATUS bits can lag the
+  // core by three reg_clk cycles, so a read that returns within four cycles of the first beat
+  // in may still show only START_PENDING.
+  task automatic handover_report(input int number);
+    logic [31:0] status;
+    longint      transfers;
+    int          reads;
+    bit          settled;
+    string       when;
+
+    // hold the last beat back, so that the hand-over falls at a random phase of reg_clk
+    wait_reg_cycles(random_range(0, 3));
+    sender_last_delay = random_range(16, 31);
+    transfers = rpt_transfers;
+    sender_queue.push_back(0);
+    start_report(0);
+
+    // read until the last matrix beat has been taken
+    reads = 0;
+    while (!failed) begin
+      reg_read_word(STATUS, status);
+      reads++;
+      if (outputs_done())
+        break;
+      settled = rpt_transfers != transfers && $realtime >= rpt_first_time + 4.0 * REG_PERIOD;
+      if ((status & REPORT_BITS) != 0 || (!settled && (status & START_PENDING) != 0))
+        continue;
+      if (rpt_transfers - transfers < beat_count[0])
+        when = "before its last beat in";
+      else
+        when = $sformatf("%0d core cycles after its last beat in", core_cycles - rpt_last_cycle);
+      fail($sformatf("hand-over report %0d: STATUS %08h at %0.3f ns, read %0d, %s, with its output not yet sent, expected INGEST_ARMED, DECODE_BUSY or OUTPUT_BUSY",
+                     number, status, $realtime, reads, when));
+    end
+    wait_reg(STATUS, 32'h7F, 32'h0, 40, $sformatf("STATUS after hand-over report %0d", number));
+  endtask
+
+  task automatic status_handover();
+    if (failed)
+      return;
+    note($sformatf("registers: STATUS across the hand-over from ingest to decode, %0d reports",
+                   HANDOVER_REPORTS));
+    switch_case("handover", HANDOVER_REPORTS * 1000);
+    if (failed)
+      return;
+    set_ready(READY_HIGH);
+    write_format(0);
+    for (int number = 0; number < HANDOVER_REPORTS && !failed; number++)
+      handover_report(number);
+    sender_last_delay = 0;
     check_idle(REPORT_DONE, REPORT_DONE);
   endtask
 
