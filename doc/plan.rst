@@ -829,12 +829,15 @@ Changes after freeze
   every cycle and the compare starts at a register. The tags' second stages are gone, and 128
   registers are added. The bench passes unchanged on the changed RTL, and the mutant check
   caught 28 of 30 and 17 of 20 in control logic, as before.
-- STATUS.OUTPUT_BUSY of held groups (commit 3c22c9b). OUTPUT_BUSY came from the interpolator's
-  phase alone, which is idle between two reports, so STATUS could read idle while the next
-  report's groups waited in the matrix store or in the interpolator's group window, whose ring
-  slots are released when their read is granted. It is now high while a report is being sent, a
-  group is reserved by the window, or the matrix store holds a group. The bench's registers run
-  reads STATUS between such reports and fails without the change.
+- STATUS while a report is held (commits 3c22c9b and a2dd5ac). OUTPUT_BUSY came from the
+  interpolator's phase alone, which is idle between two reports, so STATUS could read idle while
+  the next report's groups waited in the matrix store or in the interpolator's group window,
+  whose ring slots are released when their read is granted. It is now high while a report is
+  being sent, a group is reserved by the window, or the matrix store holds a group. In the cycle
+  after a report's last beat ingest has disarmed and the bank is not yet full, so INGEST_ARMED
+  and DECODE_BUSY now both take that cycle, and the bits overlap by a cycle at every handover,
+  since they cross in separate synchronizers. The bench's registers run reads STATUS between
+  such reports and after single reports, and fails without the changes.
 - Assertion enable (commit 3c22c9b). The design assertions were guarded by the reset alone, and
   in test mode the scan clocks run the functional logic, so an assertion fired when test mode
   was entered during traffic. A ``check_enable`` turns them off while ``test_mode`` is high and

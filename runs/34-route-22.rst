@@ -1,8 +1,9 @@
 Route-22: held groups in STATUS, assertions in test mode, event toggles, scan_enable mode, bump array
 ======================================================================================================
 
-Run ``route-22`` is the flow of commit 3c22c9b from synthesis (``make flow-grt``, eight threads,
-from an empty ``build/``). Its RTL differs from ``route-21``'s in three places, and sign-off has
+Run ``route-22`` is the flow of commit a2dd5ac from synthesis (``make flow-grt``, eight threads).
+A first start from commit 3c22c9b, from an empty ``build/``, was stopped in global placement
+when the ingest handover below was found. Its RTL differs from ``route-21``'s in three places, and sign-off has
 two changes that need no new layout but are judged on this one.
 
 Changes and the checks that fail before them
@@ -12,7 +13,11 @@ STATUS read idle between two reports while the next one's groups waited in the m
 or in the interpolator's group window, because OUTPUT_BUSY was the interpolator's phase alone,
 which passes through IDLE between reports, and the window's ring slots are released when their
 read is granted. OUTPUT_BUSY is now the phase, the window's reserved entries and the ring's
-occupancy together.
+occupancy together. The same kind of gap stood where ingest hands a report to decoding: ingest
+disarms in the cycle after the last beat and the bank is full only a cycle later, so for one
+``core_clk`` cycle no STATUS bit was high. INGEST_ARMED and DECODE_BUSY now both take that cycle,
+so the bits overlap by a cycle, as they must, since each crosses in its own synchronizer and a
+bit that rises as another falls can be seen late.
 
 The design assertions were guarded by the reset alone, so entering test mode during traffic,
 which clocks the functional logic on the scan clocks, fired the alignment's assertion. A

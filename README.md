@@ -26,10 +26,12 @@ the detailed route, GDS and sign-off; the stages from synthesis to global route 
 build folder, whose content stamps matched the committed files, so it was not a run from an
 empty `build/`. The figures below are those of `route-21` unless a row names another run.
 
-The RTL, the sign-off modes and the power sources have changed since `route-21`. STATUS.OUTPUT_BUSY
-now stays high while the matrix store or the interpolator holds a report's groups, the design
-assertions are off in test mode and until the core reset after it has acted, and the event toggles
-are cleared by the register port reset and never by the core reset (commit 3c22c9b). Sign-off
+The RTL, the sign-off modes and the power sources have changed since `route-21`. STATUS no longer
+reads idle while the block holds a report: OUTPUT_BUSY stays high while the matrix store or the
+interpolator holds a report's groups, and the bits overlap by a cycle where ingest hands a report
+to decoding. The design assertions are off in test mode and until the core reset after it has
+acted, and the event toggles are cleared by the register port reset and never by the core reset
+(commits 3c22c9b and a2dd5ac). Sign-off
 has a fifth mode, `scan_enable`, which times the scan enable change between load and capture
 against the scan clocks (commit 96350a1). Static IR is fed from one 50 um bump array with VDD and
 VSS alternating, 12 bumps a rail where the earlier pattern had 24 (commit 5185943). None of this
