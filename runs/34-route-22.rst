@@ -41,6 +41,8 @@ Change                      Check, and its result before                 After
 ==========================  ===========================================  ======================================
 OUTPUT_BUSY                 bench ``test=registers`` on 61d29fe: fails   passes on 3c22c9b
                             at pair 30 (every seed of 1 to 9 fails)
+STATUS handover             bench ``test=registers`` on 57d0828: fails   passes on a2dd5ac
+                            within nine single reports (seeds 1 to 10)
 Assertions in test mode     bench ``test=shift`` on 61d29fe: the         passes on 3c22c9b
                             ``phase_align`` assertion fires in the
                             shift (every seed of 1 to 12)
@@ -56,11 +58,12 @@ Bump array                  ``gen_power_sources.py --self-test``: the    12 VDD 
 
 .. code-block:: text
 
+   BENCH FAIL hand-over report 3: STATUS 00000000 at 61912.311 ns, read 6, 13 core cycles after its last beat in, with its output not yet sent, expected INGEST_ARMED, DECODE_BUSY or OUTPUT_BUSY
    BENCH FAIL pair 30, both reports released: STATUS 00000000 15 core cycles after the last beat of report 0, with report 1 not yet sent, expected DECODE_BUSY or OUTPUT_BUSY
    %Error: phase_align.sv:652: Assertion failed in triglav_bfd_tb.dut.u_decode_path.u_align: 'assert' failed.
    fail run/test=resets,seed=3: %Error: register_port.sv:101: Assertion failed in triglav_bfd_tb.dut.u_register_port: 'assert' failed.
 
-The bench passes all twelve runs on 3c22c9b, and ``make formal`` passes its four mutant
+The bench passes all twelve runs on a2dd5ac, and ``make formal`` passes its four mutant
 equivalence proofs and their four failing self-checks with the register port's new synchronizer.
 
 Stages
