@@ -259,9 +259,13 @@ Matrix stream
 The output is a sequence of tones, each a 4 x 4 matrix of 12-bit complex elements. A beat is
 transferred in every cycle in which ``mtx_valid`` and ``mtx_ready`` are both high. While
 ``mtx_valid`` is high and ``mtx_ready`` is low, every output holds its value. With
-``mtx_ready`` held high and the groups stored, the block gives two tones every three cycles. It
-idles one cycle before the first tone of each later segment of a report, and 15 cycles between
-two reports.
+``mtx_ready`` held high and the groups stored, the block gives two tones every three cycles
+within a segment. It idles only where a segment or a report begins: from the beat before the
+first beat of the segment's first tone to the first beat of the seventh tone counted from that
+one, or to the report's last beat if that comes first. Counting each idle cycle at the latest
+segment start before it, a later segment of a report brings at most 8 idle cycles, and the first
+segment of a report at most 16 after the last beat of the report before it. Each group that no
+data tone reads adds at most 3 idle cycles where the next segment or report begins.
 
 A tone is 384 bits. Element (row r, column c), with r and c from 0 to 3, is element
 e = 4c + r, and occupies bits 24e to 24e + 23: the in-phase part in bits 24e to 24e + 11 and
