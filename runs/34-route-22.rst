@@ -69,6 +69,31 @@ equivalence proofs and their four failing self-checks with the register port's n
 Stages
 ------
 
-Synthesis gave 143,993 cell instances (``route-21``: 143,829). The netlist has no register of
+Synthesis gave 143,639 cell instances (``route-21``: 143,829). The netlist has no register of
 the assertion enable or of the toggle assertion's history, which synthesis drops with the
-assertions, and it has the new synchronizer ``u_register_port/u_event_reset_sync``.
+assertions, and it has the new synchronizer ``u_register_port/u_event_reset_sync``. With the
+placed database copied in as a final one, sign-off's structure, equiv, crossings and rtl checks
+pass on it (the crossings with the new synchronizer listed), and the early sign-off on the placed
+database passes its sdc, constrained and exceptions checks in all five modes.
+
+Placement stitched 26,070 scan flops (two more, the new synchronizer), cloned 208 clock gates and
+met setup at SS with 72.9 ps to spare (``route-21``: -21.8 ps), at 50.8% utilization. The tree
+stage put the ten macro clock pins 81.5 to 109.3 ps ahead of their read registers and missed
+setup by 20.5 ps on 24 lane endpoints. Its hold repair found 10,213 endpoints and stopped with
+1,681 hold buffers at -108.9 ps, the worst at ``u_report_ingest/fill_wr_data[104]``, an input
+register of the report stream, with the hold TNS at -26.0 ns (``route-21``: -85.8 ps with 3,375
+buffers).
+
+.. code-block:: text
+
+   [INFO FLW-0940] Placement summary ... triglav_detail_place.rpt: WNS 72.9 ps, utilization 50.8%.
+   [INFO RSZ-0046] Found 10213 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1681 hold buffers.
+   clock sinks: cts_repair, 26554 clock pins, 24 over 60 ps at TT, worst 84.8 ps
+
+The scan_enable mode, timed on the tree stage's database with placement-estimated wires and
+propagated clocks (an own OpenSTA session with ``constraints/scan_enable.sdc``, not sign-off),
+meets setup from ``scan_enable`` by 1400.0 ps at SS and 1917.1 ps at FF, the worst at the SE pin
+of ``u_report_buffer/format_q[0][397]``, and hold by 38.8 ps at SS and 15.4 ps at FF, the worst
+at the SE pin of ``u_decode_path/u_dequantizer/codes[52]``. Extracted figures come from sign-off.
