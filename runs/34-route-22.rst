@@ -97,3 +97,22 @@ propagated clocks (an own OpenSTA session with ``constraints/scan_enable.sdc``, 
 meets setup from ``scan_enable`` by 1400.0 ps at SS and 1917.1 ps at FF, the worst at the SE pin
 of ``u_report_buffer/format_q[0][397]``, and hold by 38.8 ps at SS and 15.4 ps at FF, the worst
 at the SE pin of ``u_decode_path/u_dequantizer/codes[52]``. Extracted figures come from sign-off.
+
+The global-route stage (2 h 18 min at eight threads) routed with no overflow, on 20.92% of the
+tracks and 1,447,964 um of wire (``route-21``: 20.62%, 1,432,957 um). Its first repair found 40
+setup and 2,311 hold endpoints and took 97 minutes, most of it in the hold repair, and left hold
+at -30.8 ps; the delay-cell repair after it found 63 endpoints and left -29.0 ps. Before the far
+clock sinks were buffered, 32 clock pins were over 60 ps at TT, the worst at 421.7 ps on two
+alignment registers behind ``g_column[2].g_half[0].aligned_clk``; 18 buffers of their own brought
+every clock pin under 60 ps (worst 45.9 ps). The last repair found one setup and 38 hold
+endpoints and ended with setup +0.7 ps at SS and every hold endpoint at the 10 ps margin, on the
+stage's own view.
+
+.. code-block:: text
+
+   Total          9677045       2024478           20.92%             0 /  0 /  0
+   [INFO RSZ-0046] Found 2311 endpoints with hold violations.
+   clock sinks: grt_repaired, 26569 clock pins, 32 over 60 ps at TT, worst 421.7 ps
+   clock sinks: grt_final, 26569 clock pins, 0 over 60 ps at TT, worst 45.9 ps
+   worst slack max 0.7
+   worst slack min 10.0
