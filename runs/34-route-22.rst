@@ -116,3 +116,23 @@ stage's own view.
    clock sinks: grt_final, 26569 clock pins, 0 over 60 ps at TT, worst 45.9 ps
    worst slack max 0.7
    worst slack min 10.0
+
+Detailed route
+--------------
+
+The detailed route (``make flow-final`` from the global-route database, 14 threads, alone on the
+machine) ended with no violation after eight iterations, in 2 h 35 min with a peak of 45.9 GB
+(``route-21``: eight iterations, 2 h 50 min, 44.8 GB), with 1,172,747 um of wire and 1,732,696
+vias, and no antenna violation.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 48788.
+   [INFO DRT-0199]   Number of violations = 7458.
+   [INFO DRT-0199]   Number of violations = 5164.
+   [INFO DRT-0199]   Number of violations = 282.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 2:35:21[h:]min:sec. CPU time: user 114025.51 sys 1902.01 (1243%). Peak memory: 45915040KB.
