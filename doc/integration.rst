@@ -8,13 +8,12 @@ the clocks, resets, register port and test pins on the west edge. Ports and regi
 given in the Triglav-BFD interface, and every timing exception in the Triglav-BFD timing
 constraints. This page gives what you need to place the block in a system on chip.
 
-The block is not signed off. Its newest complete database is run ``route-21``, whose whole
-sign-off (run ``signoff-21``, run record Whole sign-off of route-21) ends ``SIGNOFF OPEN`` in
-both power variants: 26 checks pass and slack, clocks and electrical stay open. Its misses are in
-the table Known misses. The other figures on this page are still those of the database before
-it, ``route-19`` and its sign-off ``signoff-19``, unless a row names another run; they have not
-been read again on ``route-21``. Figures that rest on the macro model's typical-only view are
-marked as estimates.
+The block is not signed off. Its newest complete database is run ``route-22``, whose whole
+sign-off (run ``signoff-22``, run record Whole sign-off of route-22) ends ``SIGNOFF OPEN``:
+26 checks pass and slack, clocks and electrical stay open. Its misses are in the table Known
+misses. The figures on this page are those of ``route-22`` and ``signoff-22`` unless the text
+names another run. Figures that rest on the macro model's typical-only view are marked as
+estimates.
 
 Clocks
 ------
@@ -67,29 +66,29 @@ capture for the scan clocks (mean, with the earliest and latest register).
      - SS arrival (ps)
      - FF arrival (ps)
    * - ``core_clk``
-     - 24,968
-     - 582.7 (485.3 to 638.1)
-     - 355.3 (301.4 to 411.6)
+     - 25,094
+     - 518.5 (461.4 to 606.0)
+     - 312.7 (279.1 to 396.3)
    * - ``reg_clk``
      - 976
-     - 161.0 (126.5 to 171.6)
-     - 94.9 (75.5 to 102.4)
+     - 160.9 (155.6 to 166.3)
+     - 94.6 (89.7 to 99.0)
    * - ``scan_clk0``
-     - 6,486
-     - 483.8 (453.1 to 516.2)
-     - 291.2 (268.4 to 309.5)
+     - 6,517
+     - 491.0 (427.5 to 516.7)
+     - 290.0 (252.2 to 304.5)
    * - ``scan_clk1``
-     - 6,486
-     - 524.0 (422.7 to 570.7)
-     - 312.7 (255.3 to 365.5)
+     - 6,518
+     - 486.1 (447.2 to 521.9)
+     - 287.0 (261.1 to 322.7)
    * - ``scan_clk2``
-     - 6,486
-     - 509.3 (443.3 to 568.7)
-     - 312.6 (276.0 to 370.5)
+     - 6,517
+     - 497.7 (455.7 to 579.3)
+     - 305.7 (279.7 to 355.8)
    * - ``scan_clk3``
-     - 6,486
-     - 511.7 (462.2 to 545.8)
-     - 323.9 (299.5 to 349.6)
+     - 6,518
+     - 482.8 (424.3 to 568.9)
+     - 302.3 (267.0 to 380.7)
 
 Port budgets
 ------------
@@ -133,9 +132,9 @@ the setup uncertainty.
      - 2200
      - 2650 less the launch phase
 
-Hold at a port rests on that minimum delay of 0. In func and bist the worst hold slack at FF is
-+3.2 ps, on ``rpt_data[18]``, so an input must not change before the block's own registers have
-been clocked. In shift an output that a later phase launches has that phase's offset less to reach
+Hold at a port rests on that minimum delay of 0. In func and bist, of the hold endpoints whose
+worst path at FF starts at an input port, the worst has +4.6 ps, from ``rpt_data[29]``, so an
+input must not change before the block's own registers have been clocked. In shift an output that a later phase launches has that phase's offset less to reach
 its pin (775 ps from ``scan_clk3``).
 
 Resets
@@ -175,8 +174,8 @@ Tie ``test_mode`` and ``scan_enable`` low in functional use. ``scan_out`` is low
 ``test_mode`` is 0. The sequence that a test controller runs, with the order of ``test_mode`` and
 ``scan_enable`` against the scan clocks, the chains, the test time and the memory BIST's register
 sequence, is in the Scan chain and stagger description, which is generated from the final
-database. For a load at 200 MHz it gives 8,115 ns with set-up (1,622 flops in the longest chain),
-and 8,115 ns for each further pattern.
+database. For a load at 200 MHz it gives 8,155 ns with set-up (1,630 flops in the longest chain),
+and 8,155 ns for each further pattern.
 
 What you deliver on the four scan clock pins:
 
@@ -184,14 +183,16 @@ What you deliver on the four scan clock pins:
   for ``scan_clk0`` to ``scan_clk3``. No path between registers in shift joins two scan clocks
   (none in the shift timing of ``signoff-19``), so the 625 ps spacing matters to timing only at
   the functional outputs, which are timed against ``scan_clk0``. It spreads the supply current
-  over four edges, each of which switches a quarter of the 25,944 scan flops.
+  over four edges, each of which switches a quarter of the 26,070 scan flops.
 - In capture, pulse exactly one pin in each capture cycle and hold the other three low. The
   capture constraints time all four as rising together, with 50 ps of hold uncertainty between
   different pins in place of the 8 ps of one pin. They therefore assume that your four pins rise
   within 50 ps of each other whenever more than one is pulsed.
 
-Do not rely on that 50 ps. On ``route-21`` capture hold misses only at one scan input, by 2.0 ps
-at FF, which shift reaches too. On ``route-19`` capture missed hold by up to 25.3 ps at FF on 582
+Do not rely on that 50 ps. On ``route-22`` capture hold misses at FF on eight endpoints, by 0.0
+to 3.3 ps, all of them between two registers of ``scan_clk3`` (the seven of func and the scan
+input that shift misses too, see Hold at the FF corner), so none lies between two scan clocks. On
+``route-19`` capture missed hold by up to 25.3 ps at FF on 582
 endpoints, 6.1 ps at TT on 64 and 20.0 ps at SS on 488 (macro read data, since on that route the
 macros take ``scan_clk0`` in test mode and most of their read registers another scan clock). Of
 these, 527 at FF, 63 at TT and 487 at SS lie between two different scan clocks. The worst of them
@@ -227,9 +228,7 @@ VSS strap, which gives 96 VDD and 48 VSS feed points.
 
 Power is read at the typical corner (0.7 V) on the bench's workloads, and the static IR drop at
 the feed points of each rail. Sign-off allows 3% a rail in shift, and 2.4% in func, which is 3%
-at 1.25 times the workload's power since the drop is linear in current. The power figures below
-are from ``route-19``. Static IR drop has not yet been run on this bump array, and the earlier
-figures, from a pattern of 24 bumps a rail, do not hold for it.
+at 1.25 times the workload's power since the drop is linear in current.
 
 .. list-table::
    :header-rows: 1
@@ -237,18 +236,21 @@ figures, from a pattern of 24 bumps a rail, do not hold for it.
    * - Mode, workload
      - Power (mW)
      - Mean current (mA)
+     - Static IR drop, VDD / VSS (limit)
    * - func, ``test=workload``
-     - 77.04, of which 25.0 is added for the macros (estimate)
-     - 110.1, 9.2 a bump
+     - 78.94, of which 25.0 is added for the macros (estimate)
+     - 112.8, 9.4 a bump
+     - 1.77% / 1.84% (2.4%)
    * - shift, ``test=shift``
-     - 42.05
-     - 60.1, 5.0 a bump
+     - 40.04
+     - 57.2, 4.8 a bump
+     - 0.88% / 1.01% (3%)
 
-The bist and capture modes have no power run. In shift the macros' clocks are stopped, and the
-macro model gives 1.5 mW of the 42.05 mW (the instance table of the shift power run). Split by
-each scan clock's share of the scan flops, the shift power gives about 10.5 mW and 75 pC per
-phase edge (an estimate, with its basis, in the Scan chain and stagger description). No transient
-or dynamic IR analysis has been run.
+The worst drop in func, 12.9 mV on VSS, is at (263.1, 36.7) um. The bist and capture modes have
+no power run. In shift the macros' clocks are stopped, and the macro model gives 1.46 mW of the
+40.04 mW. Split by each scan clock's share of the scan flops, the shift power gives about 10.0 mW
+and 71.5 pC per phase edge (an estimate, with its basis, in the Scan chain and stagger
+description). No transient or dynamic IR analysis has been run.
 
 Hold at the FF corner
 ---------------------
@@ -261,27 +263,31 @@ Hold at the FF corner
      - Endpoints failing
      - Worst path
    * - func
-     - +3.2
-     - 0
-     - ``rpt_data[18]`` into ``u_report_ingest/first_snr_q[18]``
+     - -3.3
+     - 7
+     - ``u_interpolator/lower_fields[290]`` into ``u_interpolator/x1_round_q[24]``, between two
+       gated subtrees of phase 3
    * - bist
-     - +3.2
-     - 0
+     - -3.3
+     - 7
      - as func
    * - shift
-     - -9.5
+     - -0.5
      - 1
-     - ``u_interpolator/mtx_data[248]`` into a lane register's scan input, one link of a chain on
-       ``scan_clk3``
+     - ``u_decode_path/u_align/reference[15]`` into the scan input of ``u_align/store_nc[0]``, one
+       link of a chain on ``scan_clk3``
    * - capture
-     - -25.3
-     - 582
-     - ``u_report_buffer/u_ram_1/rdata[118]`` (``scan_clk0``) into
-       ``u_interpolator/snr_0_q[118]`` (``scan_clk1``), see Test mode
+     - -3.3
+     - 8
+     - the seven of func and the one of shift, all within ``scan_clk3``, see Test mode
+   * - scan_enable
+     - -3.3
+     - 8
+     - as capture; the paths from ``scan_enable`` itself have +53.9 ps
 
-Of these, only the shift miss lies on a path that every pattern uses, since the capture misses
-are avoided as Test mode describes. The same link misses by 1.5 ps at TT, and at SS
-``scan_in[6]`` misses by 1.3 ps into its chain's first flop.
+The shift miss lies on a path that every pattern uses. The func misses are functional register
+paths that every mode with ``core_clk`` times; in capture they lie within one scan clock, so
+pulsing one scan clock a cycle does not avoid them. Hold is met at TT and SS in every mode.
 
 SRAM macro model
 ----------------
@@ -292,9 +298,9 @@ corner with its typical arcs. The following figures rest on the macro model and 
 
 - the macro paths at SS and FF, that is read data into the wrapper's read register and the 50 ps
   setup and hold of each of the 1,380 macro inputs, which hold repair buffered against;
-- capture hold at SS (-20.0 ps on 488 endpoints, 487 of them macro read data into the read
-  registers) and at TT (-6.1 ps on 64, 54 of them such paths), which one scan clock per capture
-  cycle avoids in any case;
+- capture hold on the macro read data into the read registers, met at every corner on
+  ``route-22`` (on ``route-19`` it missed by up to 20.0 ps at SS on 487 such endpoints), which one
+  scan clock per capture cycle avoids in any case;
 - the func power, where 2.5 mW is added to each macro on top of its Liberty energy, and the func
   IR drop that follows from it;
 - the memory BIST's pass on the final netlist, which ran against the bench's behavioural model of
@@ -306,7 +312,7 @@ and merge its layout into the GDS before DRC and LVS.
 Known misses
 ------------
 
-These are the open rows of the sign-off's pending list, all on ``route-21`` (run ``signoff-21``).
+These are the open rows of the sign-off's pending list, all on ``route-22`` (run ``signoff-22``).
 
 .. list-table::
    :header-rows: 1
@@ -315,28 +321,30 @@ These are the open rows of the sign-off's pending list, all on ``route-21`` (run
      - Figure
      - Where
    * - Setup at SS, func and bist
-     - -51.7 ps, 93 endpoints in func, 92 in bist
-     - ``g_lane[0].u_lane/next_turn[1]`` into ``g_lane[0].u_lane/fetched_column[120]`` and other
-       decode-lane paths that carry hold buffers for capture mode
+     - -61.1 ps, 80 endpoints in each
+     - ``g_lane[0].u_lane/next_turn[0]`` into ``g_lane[0].u_lane/fetched_column[19]`` and other
+       decode-lane paths that carry hold buffers; 61 of the 80 are in lane 0
    * - Hold at FF, func and bist
-     - -0.3 ps, one endpoint
-     - the input ``rpt_data[21]`` into ``u_report_ingest/first_snr_q[21]``
-   * - Hold at FF, shift and capture
-     - -2.0 ps, one endpoint
-     - the scan input of ``g_lane[0].u_lane/r_sin[41]``; see Hold at the FF corner
+     - -3.3 ps, 7 endpoints
+     - ``u_interpolator/lower_fields[290]`` into ``u_interpolator/x1_round_q[24]``; see Hold at
+       the FF corner
+   * - Hold at FF, shift
+     - -0.5 ps, one endpoint
+     - the scan input of ``u_decode_path/u_align/store_nc[0]``
+   * - Hold at FF, capture and scan_enable
+     - -3.3 ps, 8 endpoints
+     - the func and shift endpoints above, all within ``scan_clk3``
    * - Clock slew at TT, every mode
-     - 5 clock pins over 60 ps, worst 62.7 ps
-     - an alignment ``aligned_rows[40]`` register
-   * - Port skew, ``core_clk``
-     - 2 of 472 port registers over 52.1 ps from the mean, worst 56.0 ps
-     - ``u_interpolator/out_valid_q``, a clock sink with a buffer of its own
+     - 1 clock pin over 60 ps, 64.5 ps
+     - ``u_interpolator/snr_1_q[97]``
    * - Signal slew, every mode
-     - 78 pins over 0.32 ns at SS (27 at TT and FF), worst 0.4531 ns
-     - ``hold24286/A``, a load 45 um from its driver
+     - 93 pins over 0.32 ns at SS (38 at TT, 50 at FF), worst 0.4531 ns
+     - ``hold27876/A``, on the net of the scan flop
+       ``u_decode_path/u_align/g_column[2].g_half[1].aligned_rows[9]``'s ``QN``
 
-Hold at TT and SS is met in every mode, and every port has its buffer. The timing ECO stage has
-not run on ``route-21``; its run on ``route-19`` (run ``eco-19``) did not finish its detailed
-route, so none of it is signed off.
+Setup is met at TT and FF, hold at TT and SS, in every mode; port skew and capacitance are met,
+and every port has its buffer. The timing ECO stage has not run on ``route-22``; its run on
+``route-19`` (run ``eco-19``) did not finish its detailed route, so none of it is signed off.
 
 Hand-off views
 --------------
