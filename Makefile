@@ -50,18 +50,19 @@ early: $(FLOW_RESULTS)/3_place.odb
 # Continuous integration
 ci: ci-function flow-place early flow-check
 
-# Full sign-off of both power variants, side by side, on the final layout, then the own checks.
+# Full sign-off of both power variants, one after the other, on the final layout, then the own checks.
+# Side by side, six jobs each, the two runs' peaks exceeded the machine's 48 GB on route-22.
 # make signoff SIGNOFF_RECORD=1 writes the runs' figures to runs/signoff.csv.
 # make signoff FINAL_VARIANT=eco judges the timing ECO's layout (flow/flow.mk).
 SIGNOFF_VARIANTS = func shift
 SIGNOFF_RECORD ?=
+SIGNOFF_JOBS ?= 8
 
 signoff: $(FINAL_RESULTS)/6_final.gds
-	pids=""; \
+	status=0; \
 	for power in $(SIGNOFF_VARIANTS); do \
-	  $(SIGNOFF) -j 6 $(if $(SIGNOFF_RECORD),--record) -D power=$$power -D flow_variant=$(FINAL_VARIANT) --out build/signoff/triglav_bfd-$$power > build/signoff-$$power.log 2>&1 & pids="$$pids $$!"; \
+	  $(SIGNOFF) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) -D power=$$power -D flow_variant=$(FINAL_VARIANT) --out build/signoff/triglav_bfd-$$power > build/signoff-$$power.log 2>&1 || status=1; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for power in $(SIGNOFF_VARIANTS); do tail -n 40 build/signoff-$$power.log; done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
