@@ -35,7 +35,7 @@ Views
      - abstract
      - OpenROAD ``write_abstract_lef -bloat_occupied_layers``, obstructions replaced
    * - ``triglav_bfd_MODE_CORNER.lib``, ``..._min.lib``
-     - timing models, four modes at SS, TT and FF
+     - timing models, five modes at SS, TT and FF
      - OpenROAD ``write_timing_model`` (``flow/handoff_timing.tcl``)
    * - ``triglav_bfd_SS.spef``, ``_TT``, ``_FF``
      - parasitics
@@ -85,7 +85,7 @@ on M9 but the supply pins, and no implant layer.
 Timing models
 ~~~~~~~~~~~~~
 
-One model per sign-off mode (``func``, ``bist``, ``shift``, ``capture``, the ``[[mode]]`` entries of
+One model per sign-off mode (``func``, ``bist``, ``shift``, ``capture``, ``scan_enable``, the ``[[mode]]`` entries of
 ``signoff/triglav_bfd.toml``) and corner. The modes are not merged into one model: case analysis on
 ``test_mode``, ``scan_enable`` and the BIST select decides which arcs exist, and the modes' clocks
 differ (``core_clk`` and ``reg_clk`` in func and bist; the four scan clocks, staggered in shift and
@@ -172,13 +172,16 @@ and a 247 ps slew at its pin at SS), where the model's clock-to-output is up to 
 optimistic for setup at integration, pessimistic for hold. Integration should keep that much
 margin on those outputs, or the output buffers should move to their pins.
 
-On ``route-21`` (``make handoff HANDOFF_JOBS=4`` on the database of run ``signoff-21``, flow of
-commit 8d508dd) the comparison covered 505 input and 723 output path ends a corner in each
-direction. The largest difference is 16.67 ps at FF, ``reg_ack``'s hold in shift, and the largest
-optimistic one 16.05 ps at FF on ``reg_ack``'s clock-to-output (SS: 12.42 and 10.39 ps; TT: 14.90
-and 13.71 ps). On inputs the model is at most 7.65 ps pessimistic for setup and 7.31 ps
-optimistic for hold, both at SS on ``reg_addr[5]``. The view check passed. The target took about
-21.5 minutes with four timing sessions side by side, beside the own checks and a CI run.
+On ``route-22`` (``make handoff HANDOFF_JOBS=6`` on the database of run ``signoff-22``, flow of
+commit a2dd5ac) the comparison covered 690 input and 761 output path ends a corner in each
+direction over the five modes. The largest difference is 12.17 ps at FF, ``reg_ack``'s hold, and
+the largest optimistic one 11.60 ps at FF on ``reg_ack``'s clock-to-output (SS: 8.64 ps on
+``reg_ack``'s hold and 7.90 ps optimistic on ``mtx_data[131]``'s clock-to-output; TT: 10.61 and
+9.73 ps, both ``reg_ack``). On inputs the model is at most 8.37 ps pessimistic for setup and 8.24
+ps optimistic for hold, both at SS on ``rpt_valid``. In the ``scan_enable`` mode the model's slack at
+``scan_enable`` against each scan clock is within 0.04 ps of the flat block's for setup and up to
+0.34 ps optimistic for hold (SS). The view check passed. The target took
+16.5 minutes with six timing sessions side by side.
 
 SPEF
 ~~~~
@@ -193,7 +196,7 @@ under three names. On ``route-19`` it is identical, but for its date, to the flo
 SDC
 ~~~
 
-``triglav_bfd_func.sdc``, ``_bist``, ``_shift`` and ``_capture`` are the mode files of
+``triglav_bfd_func.sdc``, ``_bist``, ``_shift``, ``_capture`` and ``_scan_enable`` are the mode files of
 ``constraints/`` with every ``source`` replaced by the file it reads, recursively, between
 ``# >>> begin`` and ``# <<< end`` comments: ``common.tcl``, ``functional.tcl``, ``scan.tcl``,
 ``func.sdc`` for bist, and the sign-off helper ``/opt/signoff/sdc.tcl`` that defines

@@ -12,7 +12,7 @@ HANDOFF_WORK     = $(HANDOFF_DIR)/work
 # Sessions side by side for the timing views, each about 2.1 GB and 5 minutes
 HANDOFF_JOBS    ?= 6
 # The modes of signoff/triglav_bfd.toml; the check compares the two lists
-HANDOFF_MODES   ?= func bist shift capture
+HANDOFF_MODES   ?= func bist shift capture scan_enable
 # Sign-off's corners, each with the platform's library list:
 # WC (SS), TC (TT) and BC (FF), and the SRAM's typical-only Liberty
 HANDOFF_CORNERS ?= SS TT FF
@@ -90,8 +90,9 @@ endif
 
 handoff-timing-cases: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_WORK)/timing/$(case)/compare.tsv)
 
-handoff_mode   = $(word 1,$(subst _, ,$(1)))
-handoff_corner = $(word 2,$(subst _, ,$(1)))
+# A case is MODE_CORNER; a mode's name may hold an underscore (scan_enable)
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_mode   = $(patsubst %_$(call handoff_corner,$(1)),%,$(1))
 handoff_env    = HANDOFF_ODB=$(FINAL_RESULTS)/6_final.odb \
   HANDOFF_SPEF=$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(call handoff_corner,$(1)).spef \
   HANDOFF_LIBS='$(HANDOFF_LIBS_$(call handoff_corner,$(1))) $(HANDOFF_SRAM_LIBS)' \

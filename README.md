@@ -98,7 +98,7 @@ section Status of earlier routes.
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and then `-D power=shift`, eight jobs each (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
 | `make own-checks` | the own checks on the final layout: chains, phases, SLVT and hold-buffer share, utilization and outline, the scan description, the scan shift simulation and the four-state reset simulation |
 | `make scan-description` | regenerate `doc/scan/` from the final database |
-| `make handoff` | the integration views of the final layout into `build/handoff`: GDS, netlists with and without physical cells, abstract LEF, Liberty models of each mode at SS, TT and FF with a comparison to flat timing, SPEF, self-contained SDC and the pin file, then the view check (`scripts/check_handoff.py`); about 12 minutes |
+| `make handoff` | the integration views of the final layout into `build/handoff`: GDS, netlists with and without physical cells, abstract LEF, Liberty models of each mode at SS, TT and FF with a comparison to flat timing, SPEF, self-contained SDC and the pin file, then the view check (`scripts/check_handoff.py`); about 17 minutes at six timing sessions |
 
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
 has changed. In run `route-17` (commit e21099f, eight threads, twelve for detailed routing)
