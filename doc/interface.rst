@@ -164,7 +164,9 @@ A beat is transferred in every ``core_clk`` cycle in which ``rpt_valid`` and ``r
 both high. ``rpt_data`` and ``rpt_last`` must be held while ``rpt_valid`` is high and
 ``rpt_ready`` is low. ``rpt_valid`` may fall before its beat is taken. ``rpt_ready`` is high
 only while ingest is armed by START and a report bank is free, and while a malformed report is
-being discarded (see below). It is low while the core is in reset or in memory BIST.
+being discarded (see below). A bank is free again once its report's last beat has been sent and
+the decoder has read the report's last group. ``rpt_ready`` is low while the core is in reset
+or in memory BIST.
 
 Report format
 ~~~~~~~~~~~~~

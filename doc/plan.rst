@@ -261,7 +261,8 @@ Interpolator to matrix store and report buffer
      - the oldest bank under decode or decoded, and its format
    * - ``out_done``
      - interpolator
-     - one-cycle pulse: the last beat of that report has been sent; the bank is freed
+     - one-cycle pulse: the last beat of that report has been sent; the bank is freed then, or at
+       ``job_done`` if that comes later
    * - ``snr_rd_en``, ``snr_rd_bank``, ``snr_rd_addr[8:0]``
      - interpolator
      - delta SNR word read
