@@ -582,6 +582,15 @@ mode all five. A buffer adds about 26 ps at SS, so the means end within about ha
 each other (run ``cts-15``: within 19.1 ps, from 67.9 ps in functional mode and 253.4 ps in test
 mode).
 
+Within a tree the builder balances the branches behind a clock gate against the free ones only
+coarsely: on ``route-22`` the registers behind a decode lane's fetch gate took their clock 72 ps
+before the rest of their phase at SS, and two gated subtrees of phase 3 were 93 ps apart at FF.
+Before the trees are balanced against each other, the flow therefore puts a chain of buffers
+ahead of the clock pin of each gate whose registers' mean arrival at SS, in functional mode, lies
+more than 13 ps before the mean of its tree, until it lies within that. A gated subtree that lies
+late is reported and left as it is. The macros' own clock gates are placed by the macro clock
+offset instead (section Macro clocks).
+
 =======  ===========================  =====================================  ==================================================
 Mode     Constraints                  Case analysis                          Clocks
 =======  ===========================  =====================================  ==================================================

@@ -1,12 +1,15 @@
 # Timing repair on the built tree
 
-# Move leaf clock drivers next to their loads, bring each macro's clock pin to
-# its read registers, balance the five trees against each other in each mode,
-# bring the late and early port registers to the core clock's mean arrival,
-# then read the constraints again with propagated clocks: port budgets then
-# count from the tree's mean arrival at each corner.
+# Move leaf clock drivers next to their loads, delay the early clock gate
+# subtrees to their tree's mean, bring each macro's clock pin to its read
+# registers, balance the five trees against each other in each mode, bring the
+# late and early port registers to the core clock's mean arrival, then read
+# the constraints again with propagated clocks: port budgets then count from
+# the tree's mean arrival at each corner.
 set ::clock_tree_built 1
 source $::env(TRIGLAV_FLOW)/clock_leaf_place.tcl
+source $::env(TRIGLAV_FLOW)/clock_chain.tcl
+source $::env(TRIGLAV_FLOW)/gate_balance.tcl
 source $::env(TRIGLAV_FLOW)/macro_clock.tcl
 set report_stage cts_built
 source $::env(TRIGLAV_FLOW)/tree_report.tcl

@@ -10,7 +10,7 @@
 # placed, ahead of the tree balance, which moves each tree as a whole.
 
 set macro_offset $::env(TRIGLAV_MACRO_CLOCK_OFFSET)
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_buffer BUFx4_ASAP7_75t_L
 set block [ord::get_db_block]
 
 proc triglav_late_arrival { pin_name } {
@@ -105,22 +105,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
       continue
     }
     set count [expr { max(1, int(round($need / $step))) }]
-    set inst [$block findInst $gate]
-    set clock_pin [$inst findITerm CLK]
-    set source [$clock_pin getNet]
-    lassign [$inst getLocation] x y
-    $clock_pin disconnect
-    for { set i $made } { $i < $made + $count } { incr i } {
-      set buffer [odb::dbInst_create $block $macro_buffer "triglav_macro_delay_${index}_$i"]
-      set net [odb::dbNet_create $block "triglav_macro_clk_${index}_$i"]
-      $net setSigType CLOCK
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $net
-      set source $net
-    }
-    $clock_pin connect $source
+    triglav_clock_chain $gate CLK $macro_buffer triglav_macro_delay_$index triglav_macro_clk_$index $made $count
     set start [expr { $made ? [lindex [dict get $chains $gate] 1] : $arrival }]
     dict set chains $gate [list [expr { $made + $count }] $start]
     incr added $count

@@ -117,31 +117,10 @@ proc ::triglav_tree_balance::extend { inst_name root view count } {
   variable master
   variable inputs
   variable chains
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm [dict get $inputs $view]]
-  set source [$iterm getNet]
-  if { $source eq "NULL" } {
-    error "tree balance: $inst_name/[dict get $inputs $view] is not connected"
-  }
-  lassign [$inst getLocation] x y
-  set cell [[ord::get_db] findMaster $master]
   set key [list $root $view]
   set made [expr { [dict exists $chains $key] ? [dict get $chains $key] : 0 }]
-  $iterm disconnect
-  for { set i 0 } { $i < $count } { incr i } {
-    # A net may not share its name with a cell in the Verilog netlist
-    set index [expr { $made + $i }]
-    set buffer [odb::dbInst_create $block $cell triglav_tree_delay_${root}_${view}_$index]
-    set out [odb::dbNet_create $block triglav_tree_clk_${root}_${view}_$index]
-    $out setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $out
-    set source $out
-  }
-  $iterm connect $source
+  triglav_clock_chain $inst_name [dict get $inputs $view] $master \
+    triglav_tree_delay_${root}_$view triglav_tree_clk_${root}_$view $made $count
   dict set chains $key [expr { $made + $count }]
 }
 
