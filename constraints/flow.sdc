@@ -20,14 +20,13 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
 # Skew between the four scan clock pins in capture
 # The controller pulses one scan clock per capture cycle, and 50 ps of hold
 # uncertainty between different scan clocks keeps the block safe if it does not.
-# The flow adds 30 ps to it: between two scan clocks the global-route estimate
-# read hold 20 ps better than extraction at the median and up to 42 ps better
-# (route-19, 5% of endpoints over 39 ps at SS), because the separate scan
-# clock trunks share no path whose error would cancel.
+# The tree and global-route stages add the flow's own margin for the
+# global-route estimate's error between scan clocks (flow/scan_hold_margin.tcl),
+# so that changing it reruns no earlier stage.
 foreach launch {0 1 2 3} {
   foreach capture {0 1 2 3} {
     if {$launch != $capture} {
-      set_clock_uncertainty -hold 80 -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
+      set_clock_uncertainty -hold 50 -from [get_clocks scan_clk$launch] -to [get_clocks scan_clk$capture]
     }
   }
 }

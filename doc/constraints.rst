@@ -213,12 +213,15 @@ path that is tighter than in the flow is an output launched by a later phase (77
 test-mode budgets, and the crossings and resets their functional bounds, which cover only the
 functional clocks.
 
-Between different scan clocks ``flow.sdc`` carries 80 ps of hold uncertainty, 30 ps more than
-the capture constraints. Before detailed routing the flow times the block on an estimate of its
-wires, and between two scan clocks that estimate read hold 20 ps better than extraction at the
-median and up to 42 ps better at the worst on ``route-19``, because the separate scan clock trunks
-share no path whose error would cancel (run record Hold correlation between global route and
-sign-off). The extra 30 ps lets repair cover that error on the paths where it occurs. Sign-off
+Between different scan clocks ``flow.sdc`` carries the 50 ps of hold uncertainty of the capture
+constraints, and the tree and global-route stages add 10 ps to it (``TRIGLAV_SCAN_HOLD_MARGIN``
+in ``flow/backend.mk``, set by ``flow/scan_hold_margin.tcl`` once the SDC has been read). Before
+detailed routing the flow times the block on an estimate of its wires, and between two scan
+clocks the separate trunks share no path whose error would cancel. With the layer values
+calibrated against extraction, the 5th percentile of that error in capture on ``route-21`` was
+5.9 ps at FF, 7.3 at TT and 10.9 at SS (run record Trial route of route-21 and its timing). The
+30 ps that the flow added up to ``route-22`` asked for hold buffers on functional paths whose last
+stages cross from one stripe to another, and broke their setup (design review, case 31). Sign-off
 reads the 50 ps of the capture constraints.
 
 Port budgets follow the clock tree. Before the tree is built the budgets count from the clock

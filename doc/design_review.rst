@@ -155,12 +155,14 @@ sign-off items by their check.
        errors do not cancel.
      - serious
      - The global-route estimate uses layer values calibrated against extraction, the flow's
-       constraints carry 30 ps more hold uncertainty between scan clocks than sign-off's, and
-       the typical corner joins the repair.
-     - Run record Hold correlation between global route and sign-off (``corr-19``); sign-off
-       hold in capture at FF, TT and SS. On ``route-21`` (run record Whole sign-off of
-       route-21) capture hold misses on one endpoint by 2.0 ps at FF, against 582 endpoints and
-       25.3 ps on ``route-19``; the cost of the extra 30 ps is case 31.
+       tree and global-route stages carry 10 ps more hold uncertainty between scan clocks than
+       sign-off's (the 5th percentile of the error that remained on ``route-21``), and the
+       typical corner joins the repair.
+     - Run records Hold correlation between global route and sign-off (``corr-19``) and Trial
+       route of route-21 and its timing; sign-off hold in capture at FF, TT and SS. On
+       ``route-21`` (run record Whole sign-off of route-21), with 30 ps more, capture hold
+       missed on one endpoint by 2.0 ps at FF, against 582 endpoints and 25.3 ps on
+       ``route-19``; the cost of those 30 ps was case 31.
    * - 21
      - Every macro's clock gate hung on phase 0 and on a short branch of its own, so in capture
        the macro clock pins arrived up to 240 ps ahead of their read registers on other scan

@@ -25,6 +25,13 @@ export CTS_CLUSTER_DIAMETER   = 25
 # arrival at SS (Triglav-BFD plan, section Macro clocks).
 export TRIGLAV_MACRO_CLOCK_OFFSET = 100
 
+# Hold margin between scan clocks
+# Added by the tree and global-route stages to the 50 ps of hold uncertainty
+# between different scan clocks that flow.sdc and sign-off carry (ps): the 5th
+# percentile of the global-route estimate's error in capture on route-21
+# (flow/scan_hold_margin.tcl).
+export TRIGLAV_SCAN_HOLD_MARGIN = 10
+
 # Hold margin
 # config.mk's 10 ps stands for every stage. On route-17 the flow's own timing
 # at global route (grt-17, global-route parasitics, both corners) gave hold

@@ -16,6 +16,7 @@ source $::env(TRIGLAV_FLOW)/tree_report.tcl
 source $::env(TRIGLAV_FLOW)/tree_balance.tcl
 source $::env(TRIGLAV_FLOW)/port_clock.tcl
 source $::env(TRIGLAV_SDC)
+source $::env(TRIGLAV_FLOW)/scan_hold_margin.tcl
 estimate_parasitics -placement
 
 # Report the tree before repair and keep it, so that repair can be rerun alone

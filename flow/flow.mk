@@ -53,8 +53,8 @@ FLOW_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sha flow/keep_clock_muxes.tcl flow/
 FLOW_INPUTS_place     = $(FLOW_STAMPS)/floorplan.sha flow/scan_stitch.tcl flow/place_report.tcl
 FLOW_INPUTS_repair    = $(FLOW_STAMPS)/place.sha flow/repair_report.tcl
 FLOW_INPUTS_cts       = $(FLOW_STAMPS)/place.sha flow/backend.mk flow/cts_setup.tcl flow/cts_repair.tcl flow/clock_leaf_place.tcl flow/tree_balance.tcl flow/port_clock.tcl \
-                        flow/tree_report.tcl flow/macro_clock.tcl flow/clock_sinks.tcl flow/clock_chain.tcl flow/gate_balance.tcl
-FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.sha flow/grt_setup.tcl flow/grt_clock.tcl flow/clock_sinks.tcl flow/layer_rc_estimate.tcl
+                        flow/tree_report.tcl flow/macro_clock.tcl flow/clock_sinks.tcl flow/clock_chain.tcl flow/gate_balance.tcl flow/scan_hold_margin.tcl
+FLOW_INPUTS_grt       = $(FLOW_STAMPS)/cts.sha flow/grt_setup.tcl flow/grt_clock.tcl flow/clock_sinks.tcl flow/layer_rc_estimate.tcl flow/scan_hold_margin.tcl
 FLOW_INPUTS_route     = $(FLOW_STAMPS)/grt.sha
 FLOW_ARGS_route       = $(FLOW_ROUTE_ARGS)
 FLOW_INPUTS_finish    = $(FLOW_STAMPS)/route.sha flow/layer_rc.tcl flow/backend.mk
