@@ -32,6 +32,15 @@ export TRIGLAV_MACRO_CLOCK_OFFSET = 100
 # (flow/scan_hold_margin.tcl).
 export TRIGLAV_SCAN_HOLD_MARGIN = 10
 
+# Setup margin
+# The tree and global-route stages repair setup to this slack (ps), and their
+# hold repair puts a buffer only where it leaves the driver this much setup
+# slack. On route-19, whose flow added no hold margin between scan clocks, the
+# global-route view read setup at +1.5 ps and sign-off at -5.6 ps; on route-21
+# and route-22 the view read +0.1 and +0.7 ps and sign-off -51.7 and -61.1 ps,
+# on paths that carried five and seven hold buffers (design review case 31).
+export TRIGLAV_SETUP_MARGIN = 20
+
 # Hold margin
 # config.mk's 10 ps stands for every stage. On route-17 the flow's own timing
 # at global route (grt-17, global-route parasitics, both corners) gave hold

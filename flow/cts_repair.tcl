@@ -25,8 +25,10 @@ source $::env(TRIGLAV_FLOW)/tree_report.tcl
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Repair slew and capacitance on the nets that the tree stage changed, with
-# the flow's margins, then setup and hold
+# the flow's margins, then setup and hold. Setup is repaired to the setup
+# margin, and hold buffers go only where they leave setup that margin.
 repair_design_helper
+set ::env(SETUP_SLACK_MARGIN) $::env(TRIGLAV_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -18,5 +18,8 @@ puts "triglav: global-route layer adjustments M2 0.40, M3 0.35, M4 0.10, M5 0.15
 # Estimate wires with the layer values calibrated against extraction
 source $::env(TRIGLAV_FLOW)/layer_rc_estimate.tcl
 
-# The flow's hold margin between scan clocks (flow/backend.mk)
+# The flow's hold margin between scan clocks, and the setup margin that the
+# stage's repairs keep, hold buffers included (flow/backend.mk)
 source $::env(TRIGLAV_FLOW)/scan_hold_margin.tcl
+set ::env(SETUP_SLACK_MARGIN) $::env(TRIGLAV_SETUP_MARGIN)
+puts "triglav: setup margin $::env(SETUP_SLACK_MARGIN) ps"
