@@ -1,5 +1,24 @@
 # Hold and clock sinks after global routing
 
+# Signal slew after hold repair
+# Hold repair checks a buffer's slew only against the library's limit, with
+# none of the flow's slew margin, and on route-22 no slew was repaired or
+# reported after the stage's last hold repair: sign-off read 93 pins over
+# 0.32 ns at SS, the worst at the inputs of hold buffers hung on scan flop
+# outputs. Each hold repair is therefore followed by a slew and capacitance
+# repair with the flow's margins, and then by a hold repair again for what
+# that took back, and the count of slew violators is printed.
+proc triglav_report_slew { stage } {
+  puts "triglav: $stage, [sta::max_slew_violation_count] pins over their slew limit"
+}
+
+proc triglav_repair_slew_after_hold {} {
+  triglav_report_slew "after hold repair"
+  repair_design_helper
+  repair_timing_helper -hold
+  triglav_report_slew "after slew and hold repair"
+}
+
 # Repair hold again with the kit's delay cells
 # The platform bars every *xp* cell, the HB delay cells among them, so hold
 # repair strings BUFx2 cells. At the tree stage of route-21 it stopped at
@@ -8,6 +27,7 @@
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 log_cmd global_route -start_incremental
 repair_timing_helper
+triglav_repair_slew_after_hold
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_delay_cells.rpt
 log_cmd estimate_parasitics -global_routing
@@ -23,6 +43,7 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 log_cmd estimate_parasitics -global_routing
 if { $added > 0 } {
   repair_timing_helper
+  triglav_repair_slew_after_hold
   log_cmd global_route -start_incremental
   log_cmd detailed_placement
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_repair.rpt
@@ -32,6 +53,7 @@ write_guides $::env(RESULTS_DIR)/route.guide
 
 # Report the stage's final view
 triglav_report_clock_slew grt_final 60
+triglav_report_slew grt_final
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
