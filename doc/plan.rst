@@ -707,11 +707,12 @@ The flow closes timing before detailed routing, on the global route's estimate w
 calibrated against extraction and with 10 ps more hold uncertainty between scan clocks than
 sign-off takes, because the estimate cannot see the error between two separate scan clock trunks
 (run records Hold correlation between global route and sign-off, and Trial route of route-21 and
-its timing). Its repairs keep 20 ps of setup slack, and hold repair puts no buffer where it
-would leave less. Clock sinks over 50 ps of slew at TT get their own buffer at the same stage. A
-detailed route starts only when that view shows no miss. The ECO stage on the routed block is for a change of a few cells: its detailed
-route runs every region of the die in each iteration, so an ECO of thousands of cells costs a
-full route (run record ECO routing on route-19).
+its timing). Its repairs keep 20 ps of setup slack, and hold repair puts no buffer where it would
+leave less. Every hold repair at global route is followed by a slew repair with the flow's margins.
+Clock sinks over 45 ps of slew at TT get their own buffer at the same stage. A detailed route
+starts only when that view shows no miss. The ECO stage on the routed block is for a change of a
+few cells: its detailed route runs every region of the die in each iteration, so an ECO of
+thousands of cells costs a full route (run record ECO routing on route-19).
 
 Scan
 ----

@@ -68,9 +68,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TRIGLAV_FLOW)/grt_setup.tcl
 # Clock sinks over this slew at TT on the global route's parasitics get a
 # buffer of their own after the stage's repair, which then runs again (ps).
 # The estimate put a long leaf driver's input wire at 47.5 ps where
-# extraction read 64.7 (route-19), so the stage keeps 10 ps from the limit.
+# extraction read 64.7 (route-19), and with every sink under 50 ps on the
+# stage's view of route-22 sign-off read one at 64.5 ps, so the stage keeps
+# 15 ps from the limit.
 export POST_GLOBAL_ROUTE_TCL  = $(TRIGLAV_FLOW)/grt_clock.tcl
-export TRIGLAV_GRT_CLOCK_SLEW = 50
+export TRIGLAV_GRT_CLOCK_SLEW = 45
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
