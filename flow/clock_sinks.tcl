@@ -68,9 +68,20 @@ proc triglav_report_clock_slew { stage limit } {
 # and each group gets a clock buffer at its centre, which shortens the slow wire to a few
 # microns. The buffer's own input is a buffer pin, which the limit does not cover. The buffer
 # moves the group's clock arrival by a few picoseconds, which a later repair must see.
+# A macro's clock pin is left to its own clock gate, which drives it alone from beside the pin
+# and whose chain the macro clock offset has set (flow/macro_clock.tcl): a sink's place here is
+# its cell's origin, which for a macro is a corner far from the pin, and on route-23 a buffer put
+# there for a 45.3 ps macro pin drove it at 141.2 ps and moved the macro's clock.
 proc triglav_split_far_sinks { limit prefix } {
   set far [dict create]
   foreach sink [lsort -real -decreasing -index 0 [triglav_clock_sinks]] {
+    if { [[[[sta::sta_to_db_pin [lindex $sink 1]] getInst] getMaster] isBlock] } {
+      if { [lindex $sink 0] > $limit } {
+        puts [format "clock sinks: macro pin %s, %.1f ps, left to its clock gate" \
+          [get_full_name [lindex $sink 1]] [lindex $sink 0]]
+      }
+      continue
+    }
     if { [lindex $sink 0] > $limit } {
       dict lappend far [lindex $sink 4] $sink
     }

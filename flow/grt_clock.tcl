@@ -42,11 +42,24 @@ log_cmd detailed_placement
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_sinks.rpt
 log_cmd estimate_parasitics -global_routing
 if { $added > 0 } {
+  # The incremental global route routes only the nets changed after it starts
+  log_cmd global_route -start_incremental
   repair_timing_helper
   triglav_repair_slew_after_hold
-  log_cmd global_route -start_incremental
   log_cmd detailed_placement
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_repair.rpt
+  log_cmd estimate_parasitics -global_routing
+}
+
+# Legalizing and routing the repairs' cells moves wires that the repairs saw,
+# so slew is read again on the routed view and repaired once more where it is
+# over
+if { [sta::max_slew_violation_count] > 0 } {
+  triglav_report_slew "after routing the repairs"
+  log_cmd global_route -start_incremental
+  triglav_repair_slew_after_hold
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
   log_cmd estimate_parasitics -global_routing
 }
 write_guides $::env(RESULTS_DIR)/route.guide
@@ -54,6 +67,7 @@ write_guides $::env(RESULTS_DIR)/route.guide
 # Report the stage's final view
 triglav_report_clock_slew grt_final 60
 triglav_report_slew grt_final
+report_check_types -max_slew -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -max -digits 1
