@@ -583,8 +583,8 @@ each other (run ``cts-15``: within 19.1 ps, from 67.9 ps in functional mode and 
 mode).
 
 Within a tree the builder balances the branches behind a clock gate against the free ones only
-coarsely: on ``route-22`` the registers behind a decode lane's fetch gate took their clock 72 ps
-before the rest of their phase at SS, and two gated subtrees of phase 3 were 93 ps apart at FF.
+coarsely: at the tree stage of ``route-23``, before the step below, 80 of the 479 gates that drive
+registers lay over 13 ps early against their tree's mean at SS, the worst by 51.8 ps.
 Before the trees are balanced against each other, the flow therefore puts a chain of buffers
 ahead of the clock pin of each gate whose registers' mean arrival at SS, in functional mode, lies
 more than 13 ps before the mean of its tree, until it lies within that. A gated subtree that lies
@@ -709,10 +709,12 @@ sign-off takes, because the estimate cannot see the error between two separate s
 (run records Hold correlation between global route and sign-off, and Trial route of route-21 and
 its timing). Its repairs keep 20 ps of setup slack, and hold repair puts no buffer where it would
 leave less. Every hold repair at global route is followed by a slew repair with the flow's margins.
-Clock sinks over 45 ps of slew at TT get their own buffer at the same stage. A detailed route
-starts only when that view shows no miss. The ECO stage on the routed block is for a change of a
-few cells: its detailed route runs every region of the die in each iteration, so an ECO of
-thousands of cells costs a full route (run record ECO routing on route-19).
+Clock sinks over 45 ps of slew at TT get their own buffer at the same stage, except the macro clock
+pins, each driven alone by its own clock gate beside it. The repairs' cells are then legalized and
+routed, and slew is read and repaired once more. A detailed route starts only when that view shows
+no miss. The ECO stage on the routed block is for a change of a few cells: its detailed route runs
+every region of the die in each iteration, so an ECO of thousands of cells costs a full route (run
+record ECO routing on route-19).
 
 Scan
 ----
