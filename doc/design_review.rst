@@ -246,9 +246,15 @@ sign-off items by their check.
        the worst with five hold buffers (about 115 ps) and 124 ps of skew against it, while the
        global-route view read +0.1 ps.
      - serious
-     - Open. Candidates, none run: lower the flow's extra uncertainty to what the correlation on
-       ``route-21`` supports (its 5th percentile is 6 to 11 ps), balance the fetch gates' trees
-       to their phase, and remove hold buffers on setup-critical paths in the ECO where the
-       extracted hold slack allows.
-     - Sign-off setup in func and bist at SS (run record Whole sign-off of route-21).
+     - Open. The flow adds 10 ps instead of 30 ps between scan clocks before detailed routing
+       (case 20), keeps 20 ps of setup slack through hold repair, and balances each clock
+       gate's subtree to its tree within 13 ps at the tree stage. On the trial route of
+       ``route-23`` setup misses by 23.4 ps on 15 endpoints. The worst path is the same, with
+       five hold buffers. Its capture clock's early arrival comes 74.5 ps before the launch's
+       late arrival, though their late arrivals agree within 1 ps: the two clock paths part at
+       the phase 2 clock mux, about 340 ps above the pins, and the 5% derate acts on that
+       length. Not run: sharing the tree's delay buffers above that split, and removing hold
+       buffers in the ECO.
+     - Sign-off setup in func and bist at SS (run records Whole sign-off of route-21, and
+       Route-23, section Trial route and its timing).
 

@@ -50,8 +50,21 @@ bump array with VDD and VSS alternating, 12 bumps a rail (commit 5185943), and m
 - Clock slew: one pin 4.5 ps over 60 ps at TT. Port skew is met (on `route-21` 2 of 472 `core_clk`
   port registers were over).
 - Signal slew: 93 pins over 0.32 ns at SS, worst 0.4531 ns on the net of a scan flop's `QN` that
-  drives two hold buffers and the next flop's scan input; the global-route stage does not report
-  signal slew after its last repairs.
+  drives two hold buffers and the next flop's scan input.
+
+The flow at this commit is not the flow of `route-22`. It balances each clock gate's subtree
+to its tree, adds 10 ps instead of 30 ps to the 50 ps of hold uncertainty between scan clocks
+before detailed routing, keeps 20 ps of setup slack through hold repair, repairs slew after each
+hold repair at global route, and buffers clock sinks over 45 ps at TT, macro clock pins aside (run
+record Route-23). Its run `route-23` (commit 9b8c088) reached global route with no miss on the
+stage's own view. A trial route of it (`trial-23`: the first detailed-route iteration only, which
+left 46,977 routing violations) was judged by sign-off's slack, clocks and electrical checks in
+the func variant: setup -23.4 ps at SS on 15 endpoints; hold -0.6 ps at FF on 2 endpoints in
+func and bist, -2.0 ps at FF and -2.4 ps at SS on one scan input each in shift, and -7.9 ps at FF
+on 18 `rpt_data` input paths in capture; no clock pin over 60 ps and port skew met; 13 signal pins
+over 0.32 ns, worst 0.3346 ns. Those are figures of a layout with routing violations, not of the
+block. `route-23` has not been routed in full nor signed off, so `route-22` (the flow of commit
+a2dd5ac) stays the last finished layout, and the figures in this README are its own.
 
 The timing ECO stage has not run on `route-22`. The worst paths of each mode at SS and FF are in
 `runs/timing/route-22.rst`. The run-by-run history of the earlier routes is in `runs/README.rst`,
@@ -92,7 +105,7 @@ section Status of earlier routes.
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make formal` | the equivalence proofs of four surviving mutants and their failing self-checks (`tb/formal/`, about 9 minutes) |
 | `make flow-place` | synthesis, floorplan, power grid, scan and placement in `build/flow` |
-| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with the macro clock chains and setup and hold repair, global route with repair, antennas and far clock sinks buffered at TT, detailed route and fill, and the final database, netlist and GDS |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the clock trees with the clock gates' subtrees balanced to their trees, the macro clock chains and setup and hold repair, global route with repair, a slew repair after each hold repair, antennas and far clock sinks buffered at TT, detailed route and fill, and the final database, netlist and GDS |
 | `make flow-eco` | the timing ECO on the final database, in two sessions: `scan_in` and `scan_out` port buffers, a clock buffer for far clock sinks over 55 ps at TT, slew, capacitance, setup (sizing only) and hold repair on the extracted parasitics at SS, TT and FF, the touched nets' global route (`make flow-eco-repair` stops here, four threads); then their detailed route (14 threads, alone on the machine; it restarts after DRT-1231 with the named pins' nets unrouted, up to three times), and the ECO variant's final database and GDS in `build/flow/results/asap7/triglav_bfd/eco`. Its detailed route has not yet ended in a run |
 | `make signoff FINAL_VARIANT=eco` | `make signoff` on the ECO's layout (the own checks too) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` for `-D power=func` and then `-D power=shift`, eight jobs each (`build/signoff/triglav_bfd-func`, `-shift`), then the own checks below |
@@ -103,9 +116,11 @@ section Status of earlier routes.
 Each flow stage reruns only when the content of its inputs, or of an earlier stage's inputs,
 has changed. In run `route-17` (commit e21099f, eight threads, twelve for detailed routing)
 synthesis, floorplan and placement took 23 minutes, the clock tree with its repair 20,
-global routing 12 (54 with the repair that the stage now runs, trial `grt-17r`, eight threads), the detailed route 3 hours 5 minutes over eight iterations with a peak of
+global routing 12, the detailed route 3 hours 5 minutes over eight iterations with a peak of
 41 GB, so nothing else of size fits beside it, and fill, final report and GDS about 10. The trial
-route stops after the first iteration (`FLOW_ROUTE_TRIAL=1`). `make signoff` runs the two power
+route stops after the first iteration (`FLOW_ROUTE_TRIAL=1`). In run `route-23` (commit 9b8c088,
+eight threads, from an empty `build/`) synthesis to placement took 17 minutes, the clock tree
+with its repair 26 and the global-route stage with its repairs 55. `make signoff` runs the two power
 variants one after the other, eight jobs each (`SIGNOFF_JOBS`). Side by side, six jobs each, they
 took 72 minutes on `route-22` (90 on `route-21`, 67 on `route-19`), but on `route-22` their peaks
 passed the machine's 48 GB and the kernel stopped the `func` variant's routing check (run record
