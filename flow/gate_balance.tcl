@@ -2,10 +2,11 @@
 #
 # The tree builder balances a gated branch against the free branches of its
 # tree only coarsely, so the registers behind a clock gate can see their clock
-# well before or after the rest of their phase: at the tree stage of route-23,
-# before this step, 80 of the 479 gates that drive registers lay over 13 ps
-# early against their tree's mean late arrival at SS, the worst by 51.8 ps
-# (run record Route-23). A chain of buffers ahead of a gate's clock pin delays
+# well before or after the rest of their phase. On route-22 the capture clock
+# of the worst setup path, behind a decode lane's fetch gate, arrived 72 ps
+# before its launch clock at SS, and the worst hold path ran between two gated
+# subtrees of phase 3 whose clocks were 93 ps apart at FF (run record Whole
+# sign-off of route-22). A chain of buffers ahead of a gate's clock pin delays
 # the gate's whole subtree, so each gate whose registers' mean late arrival at
 # SS, in functional mode, lies more than the tolerance before the mean of all
 # the registers of its tree gets buffers until it lies within it. A subtree
